@@ -39,5 +39,7 @@ the two ``fakeram_256x128``, half used. The new wrappers of the 1,023 copy
 lack the single-access assertions of the committed ones. The move buffer
 stays at 1,080 flops at every depth.
 
-Each level moves the count by about 900 cells. The nearest to the plan is
-1,023, proposed in the plan (section Size); the design keeps 511.
+Each level moves the count by about 900 cells. Counted by cells alone, 1,023
+lies nearest to the first plan; counted over cells and macros (14 a partition
+at 1,023 against 7), 511 does. The plan (section Size) keeps 511 and closes the
+question.

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 40000
+cells = 22000
 
 [limits]
 ir_drop_pct = 1.5
@@ -20,3 +20,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.01, 0.03]
+
+[[goal]]
+figure = "die_area_um2"
+max = 11853

@@ -65,3 +65,7 @@ min = 50
 [[goal]]
 figure = "bench_max_update_cycles"
 max = 2500
+
+[[goal]]
+figure = "die_area_um2"
+max = 151770
