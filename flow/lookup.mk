@@ -37,12 +37,20 @@ $(LOOKUP_BUILD)/floorplan.odb: $(LOOKUP_BUILD)/floorplan.sum
 	$(LOOKUP_STAGE_ENV) $(PNR) flow/lookup/floorplan.tcl > $(LOOKUP_BUILD)/floorplan.log 2>&1 \
 		|| { tail -30 $(LOOKUP_BUILD)/floorplan.log; exit 1; }
 
-$(LOOKUP_BUILD)/pdn.sum: $(LOOKUP_BUILD)/floorplan.odb flow/lookup/pdn.tcl FORCE
+$(LOOKUP_BUILD)/pdn.sum: $(LOOKUP_BUILD)/floorplan.odb flow/lookup/pdn.tcl flow/supply_vias.tcl FORCE
 	$(call update_sum)
 
 $(LOOKUP_BUILD)/pdn.odb: $(LOOKUP_BUILD)/pdn.sum
 	$(LOOKUP_STAGE_ENV) $(PNR) flow/lookup/pdn.tcl > $(LOOKUP_BUILD)/pdn.log 2>&1 \
 		|| { tail -30 $(LOOKUP_BUILD)/pdn.log; exit 1; }
+
+# The supply-via rules must refuse a copy of the grid with one bad via of each kind.
+.PHONY: lookup-supply-vias-bad
+lookup-supply-vias-bad: $(LOOKUP_BUILD)/pdn.odb flow/supply_vias.tcl tests/cases/supply_vias_bad.tcl
+	if SUPPLY_VIAS_SOURCE=$< $(PNR) tests/cases/supply_vias_bad.tcl > $(LOOKUP_BUILD)/supply_vias_bad.log 2>&1; \
+		then echo "FAIL supply-via rules passed a bad grid"; exit 1; fi
+	grep -E '^(added|FAIL)' $(LOOKUP_BUILD)/supply_vias_bad.log | head -4
+	grep -q '^FAIL supply via' $(LOOKUP_BUILD)/supply_vias_bad.log
 
 # PLACEMENT
 lookup-place: $(LOOKUP_BUILD)/placed.odb

@@ -37,11 +37,18 @@ $(TOP_BUILD)/floorplan.sum: $(TOP_NETLIST) $(TOP_BUILD)/atu_lookup.lef flow/top/
 $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.sum
 	$(call top_stage,flow/top/floorplan.tcl,floorplan)
 
-$(TOP_BUILD)/pdn.sum: $(TOP_BUILD)/floorplan.odb flow/top/pdn.tcl FORCE
+$(TOP_BUILD)/pdn.sum: $(TOP_BUILD)/floorplan.odb flow/top/pdn.tcl flow/supply_vias.tcl FORCE
 	$(call update_sum)
 
 $(TOP_BUILD)/pdn.odb $(TOP_BUILD)/power_sources.toml &: $(TOP_BUILD)/pdn.sum
 	$(call top_stage,flow/top/pdn.tcl,pdn)
+
+.PHONY: top-supply-vias-bad
+top-supply-vias-bad: $(TOP_BUILD)/pdn.odb flow/supply_vias.tcl tests/cases/supply_vias_bad.tcl
+	if SUPPLY_VIAS_SOURCE=$< $(PNR) tests/cases/supply_vias_bad.tcl > $(TOP_BUILD)/supply_vias_bad.log 2>&1; \
+		then echo "FAIL supply-via rules passed a bad grid"; exit 1; fi
+	grep -E '^(added|FAIL)' $(TOP_BUILD)/supply_vias_bad.log | head -4
+	grep -q '^FAIL supply via' $(TOP_BUILD)/supply_vias_bad.log
 
 # PLACEMENT
 top-place: $(TOP_BUILD)/place.odb top-picture

@@ -35,6 +35,10 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 
+# No M4 supply via next to an SRAM's signal pins (flow/supply_vias.tcl gives the rule).
+source flow/supply_vias.tcl
+supply_vias::apply [ord::get_db_block]
+
 # Rails and straps that end on the die edge come out as pin shapes there. Only the M6 straps
 # stay pins, so that the top meets the partition on one layer.
 foreach net {VDD VSS} {

@@ -40,6 +40,12 @@ set strap_stop [odb::dbObstruction_create $block [$tech findLayer M7] \
 pdngen
 odb::dbObstruction_destroy $strap_stop
 
+# Where the M7 straps stop, pdngen cuts their M7-M8 vias short of the M7 end enclosure; those
+# vias are taken out, so only full vias and the M8 and M9 straps stay by the keep-out
+# (flow/supply_vias.tcl gives the rule).
+source flow/supply_vias.tcl
+supply_vias::apply $block
+
 # The top has no supply pins of its own; the bumps below feed it.
 check_power_grid -net VDD -dont_require_terminals -error_file $result/pdn_VDD.rpt
 check_power_grid -net VSS -dont_require_terminals -error_file $result/pdn_VSS.rpt
