@@ -58,3 +58,31 @@ flat-timing: $(OWN_LOOKUP_VIEWS) $(OWN_TOP_VIEWS) flow/signoff/flat_design.tcl f
 
 clock-tree: $(OWN_LOOKUP_VIEWS) $(OWN_TOP_VIEWS) flow/signoff/flat_design.tcl flow/signoff/clock_tree.tcl
 	$(call flat_sessions,flow/signoff/clock_tree.tcl,$(OWN_BUILD)/clock,func:SS func:FF,^(FAIL|clock sinks|clock_tree))
+
+# TIMING MODEL AGAINST FLAT TIMING
+# The top's view of each corner and the flat routed netlists, under one bare SDC, port group by
+# port group. The bad case holds the fast view against the slow flat design, which must fail.
+MODEL_DIR := $(OWN_BUILD)/model
+MODEL_ENV = COMPARE_SDC=constraints/atu_top_model_compare.sdc COMPARE_REPORTS=$(MODEL_DIR) $(FLAT_ENV)
+
+.PHONY: model-compare model-compare-bad
+model-compare model-compare-bad: THREADS = $(OWN_THREADS)
+
+model-compare: $(OWN_LOOKUP_VIEWS) $(OWN_TOP_VIEWS) top-views flow/signoff/flat_design.tcl \
+		flow/signoff/model_compare.tcl flow/signoff/model_compare.py constraints/atu_top_model_compare.sdc
+	@mkdir -p $(MODEL_DIR)
+	@status=0; for corner in SS TT FF; do for view in flat model; do \
+		COMPARE_CORNER=$$corner COMPARE_VIEW=$$view COMPARE_LIB=$(TOP_BUILD)/atu_top_$$corner.lib $(MODEL_ENV) \
+			$(PNR) flow/signoff/model_compare.tcl > $(MODEL_DIR)/$${view}_$$corner.log 2>&1 \
+			|| { echo "FAIL $(MODEL_DIR)/$${view}_$$corner.log"; status=1; }; \
+	done; done; exit $$status
+	python3 flow/signoff/model_compare.py \
+		$(MODEL_DIR)/flat_SS.txt,$(MODEL_DIR)/flat_TT.txt,$(MODEL_DIR)/flat_FF.txt \
+		$(MODEL_DIR)/model_SS.txt,$(MODEL_DIR)/model_TT.txt,$(MODEL_DIR)/model_FF.txt | tee $(MODEL_DIR)/compare.txt
+
+model-compare-bad: model-compare
+	@mkdir -p $(MODEL_DIR)/bad
+	sed 's/^FF /SS /' $(MODEL_DIR)/model_FF.txt > $(MODEL_DIR)/bad/model_FF_as_SS.txt
+	if python3 flow/signoff/model_compare.py $(MODEL_DIR)/flat_SS.txt $(MODEL_DIR)/bad/model_FF_as_SS.txt \
+		> $(MODEL_DIR)/bad/compare.txt; then echo "FAIL model comparison passed a fast view against slow timing"; exit 1; fi
+	grep -E 'FAIL' $(MODEL_DIR)/bad/compare.txt | head -3

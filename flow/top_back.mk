@@ -65,6 +65,17 @@ $(TOP_BUILD)/final.png: $(TOP_BUILD)/final.def flow/top/picture.tcl
 		PICTURE_DEF=$< PICTURE_PNG=$@ openroad -no_init -no_splash -exit flow/top/picture.tcl \
 		> $(TOP_BUILD)/final_picture.log 2>&1 || { tail -30 $(TOP_BUILD)/final_picture.log; exit 1; }
 
+# TIMING VIEWS
+# One session for each corner, so that no view takes another corner's delays.
+.PHONY: top-views
+TOP_VIEWS = $(foreach corner,SS TT FF,$(TOP_BUILD)/atu_top_$(corner).lib)
+top-views: $(TOP_VIEWS)
+
+$(TOP_BUILD)/atu_top_%.lib: private THREADS = 4
+$(TOP_BUILD)/atu_top_%.lib: $(TOP_BUILD)/final.odb flow/top/timing_model.tcl $(TOP_SESSION)
+	$(TOP_BACK_ENV) TOP_CORNER=$* $(PNR) flow/top/timing_model.tcl > $(TOP_BUILD)/timing_model_$*.log 2>&1 \
+		|| { tail -30 $(TOP_BUILD)/timing_model_$*.log; exit 1; }
+
 # MANUFACTURABILITY RULES
 top-rules: $(TOP_BUILD)/rules.log
 
