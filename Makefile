@@ -51,21 +51,33 @@ $(BUILD)/kit/fakeram_256x128.lib: flow/sram_power.py
 # GDS, LEF, Liberty, netlist, SPEF and SDC of each level, gathered in one folder.
 HANDOFF := $(BUILD)/handoff
 
-handoff: lookup-final lookup-abstract top-final
+HANDOFF_LOOKUP_ENV = LOOKUP_BUILD=$(BUILD)/lookup LOOKUP_SDC=constraints/atu_lookup_func.sdc \
+	LOOKUP_NET_LAYERS=tools/net_layers.tcl
+HANDOFF_TOP_ENV = $(TOP_BACK_ENV)
+
+handoff: lookup-final lookup-abstract top-final top-views
+	rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)/atu_lookup $(HANDOFF)/atu_top
 	cp $(BUILD)/lookup/final.gds $(HANDOFF)/atu_lookup/atu_lookup.gds
 	cp $(BUILD)/lookup/atu_lookup.lef $(BUILD)/lookup/atu_lookup_SS.lib $(BUILD)/lookup/atu_lookup_TT.lib \
 		$(BUILD)/lookup/atu_lookup_FF.lib $(HANDOFF)/atu_lookup/
 	cp $(BUILD)/lookup/final.v $(HANDOFF)/atu_lookup/atu_lookup.v
 	cp $(BUILD)/lookup/final.spef $(HANDOFF)/atu_lookup/atu_lookup.spef
-	cp $(BUILD)/lookup/final.sdc $(HANDOFF)/atu_lookup/atu_lookup.sdc
 	cp $(BUILD)/top/final.gds $(HANDOFF)/atu_top/atu_top.gds
+	cp $(BUILD)/top/atu_top_SS.lib $(BUILD)/top/atu_top_TT.lib $(BUILD)/top/atu_top_FF.lib $(HANDOFF)/atu_top/
 	cp $(BUILD)/top/final.v $(HANDOFF)/atu_top/atu_top.v
 	cp $(BUILD)/top/final.spef $(HANDOFF)/atu_top/atu_top.spef
-	cp $(BUILD)/top/final.sdc $(HANDOFF)/atu_top/atu_top.sdc
-	cp constraints/atu_top_func.sdc constraints/atu_top_shift.sdc $(HANDOFF)/atu_top/
 	LOOKUP_DB=$(BUILD)/top/final.odb LOOKUP_LEF=$(HANDOFF)/atu_top/atu_top.lef $(PNR) flow/top/abstract.tcl \
 		> $(HANDOFF)/atu_top/abstract.log 2>&1 || { tail -20 $(HANDOFF)/atu_top/abstract.log; exit 1; }
+	for mode in func shift; do \
+		HANDOFF_LEVEL=lookup HANDOFF_SDC=constraints/atu_lookup_$$mode.sdc HANDOFF_OUT=$(HANDOFF)/atu_lookup/atu_lookup_$$mode.sdc \
+			$(HANDOFF_LOOKUP_ENV) $(PNR) flow/handoff_sdc.tcl > $(HANDOFF)/atu_lookup/sdc_$$mode.log 2>&1 \
+			|| { tail -20 $(HANDOFF)/atu_lookup/sdc_$$mode.log; exit 1; }; \
+		HANDOFF_LEVEL=top HANDOFF_SDC=constraints/atu_top_$$mode.sdc HANDOFF_OUT=$(HANDOFF)/atu_top/atu_top_$$mode.sdc \
+			$(HANDOFF_TOP_ENV) $(PNR) flow/handoff_sdc.tcl > $(HANDOFF)/atu_top/sdc_$$mode.log 2>&1 \
+			|| { tail -20 $(HANDOFF)/atu_top/sdc_$$mode.log; exit 1; }; \
+	done
+	python3 flow/handoff_reports.py $(BUILD) $(HANDOFF)
 	@ls -l $(HANDOFF)/atu_lookup $(HANDOFF)/atu_top
 
 # PROTOCOL MODELS
