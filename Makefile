@@ -30,7 +30,14 @@ SIGNOFF_JOBS ?= 8
 signoff: lookup-final lookup-abstract top-final sram-power
 	signoff run signoff/atu_lookup.toml -j $(SIGNOFF_JOBS)
 	signoff run signoff/atu_top.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) own-checks scan lookup-check lookup-rules top-check top-rules handoff
+	$(MAKE) own-checks scan scan-final model-compare lookup-check lookup-rules top-check top-rules handoff
+
+# SCAN SHIFT ON THE ROUTED NETLISTS
+# The same shift simulation as on the placed netlists, with the tree and repair buffers in.
+.PHONY: scan-final
+scan-final: lookup-final top-final
+	$(MAKE) scan SCAN_BUILD=$(BUILD)/scan/final SCAN_LOOKUP_DB=$(BUILD)/lookup/final.odb \
+		SCAN_TOP_DB=$(BUILD)/top/final.odb
 
 # PICTURES
 # The small layout pictures of the README, made from each level's final picture.
