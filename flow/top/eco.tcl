@@ -53,10 +53,12 @@ proc size_limit_drivers {} {
   puts "eco: $sized drivers of nets over a limit resized"
 }
 
-# Hold keeps the margin that the earlier stages aim for. Detailed routing took
-# up to 12 ps from the fabric inputs of the partitions at FF, and sign-off
-# extracts the layout anew.
-set hold_margin 10.0
+# Hold keeps twice the margin that the earlier stages aim for. Detailed routing
+# took up to 12 ps from the fabric inputs of the partitions at FF. Sign-off also
+# times one corner a run, so its port budgets take another reference register
+# than this two-corner session does: the worst fabric input read 7 ps less
+# there at FF (+3.2 against +10.2 ps).
+set hold_margin 20.0
 proc failing {} {
   set hold [expr {min([worst_slack -min -corner SS], [worst_slack -min -corner FF])}]
   return [list [expr {[worst_slack -max -corner SS] < 0}] [expr {$hold < $::hold_margin}] [electrical_violations]]
