@@ -882,20 +882,10 @@ module atu_top_tb;
 
   int logged [PORTS];
 
-  task automatic pop_record(output record_t record);
-    status_t     status;
+  task automatic read_record(output record_t record);
     logic [31:0] info;
     logic [31:0] low;
     logic [31:0] high;
-    bit          accepted;
-    bit          seq;
-    issue_command(32'(OP_POP), accepted, seq);
-    if (!accepted) begin
-      fail("fault log pop refused");
-      record = '{default: 0};
-      return;
-    end
-    wait_command_end(seq, status);
     reg_read(REG_FLT_ADDR_LO, low);
     reg_read(REG_FLT_ADDR_HI, high);
     reg_read(REG_FLT_INFO, info);
@@ -905,6 +895,20 @@ module atu_top_tb;
     record.port = int'(info[6:4]);
     record.level = int'(info[12:8]);
     record.addr = {high[13:0], low};
+  endtask
+
+  task automatic pop_record(output record_t record);
+    status_t     status;
+    bit          accepted;
+    bit          seq;
+    issue_command(32'(OP_POP), accepted, seq);
+    if (!accepted) begin
+      fail("fault log pop refused");
+      record = '{default: 0};
+      return;
+    end
+    wait_command_end(seq, status);
+    read_record(record);
     if (record.valid)
       logged[record.port]++;
   endtask
@@ -1506,6 +1510,7 @@ module atu_top_tb;
     drain_probes();
 
     sweep_resets(1'b1, 1'b0, 12);
+    sweep_cycles(1'b1, 1'b0, 12);
     set_traffic(MODE_IDLE);
     drain_ports();
   endtask
@@ -1514,72 +1519,424 @@ module atu_top_tb;
   bit pulse_done;
 
   task automatic sweep_resets(bit core, bit apb, int steps);
-    segment_t    segment;
-    status_t     status;
-    bit          accepted;
-    bit          seq;
-    int          count_before;
+    for (int step = 0; step < steps; step++)
+      insert_across_reset(core, apb, step, -1);
+  endtask
+
+  // Start a CMD write with a reset pulse after the delay, then access in the first cycle after it
+  longint capture_at_fall_ps;
+
+  task automatic write_across_reset(input bit core, input bit apb, input real delay, input logic [31:0] value,
+                                    output bit accepted);
     logic [31:0] data;
     bit          slverr;
     bit          ended;
-    real         delay;
 
-    for (int step = 0; step < steps; step++) begin
-      count_before = table_count[table_now];
-      segment = make_segment(34'h4_0000 + 34'(step) * 34'h100, 35'h20, 36'h1000 + 36'(step), 1'b1, 1'b1);
-      write_segment(segment);
-      wait_command_port(status);
-      seq = !status.seq;
-      begin_command();
-      table_insert(segment);
-      delay = real'(step) * 0.83 * pclk_period + 0.13 * real'(step % 7);
-      pulse_done = 1'b0;
-      fork
-        begin
-          #(delay);
-          if (core && apb)
-            both_reset_pulse();
-          else if (core)
-            core_reset_pulse();
-          else
-            apb_reset_pulse();
-          pulse_done = 1'b1;
-        end
-      join_none
-      apb_access(1'b1, REG_CMD, 32'(OP_INSERT), 1'b0, data, slverr, ended);
-      accepted = ended && !slverr;
-      command_time = apb_end_time;
-      wait (pulse_done);
-
-      // first cycle after the reset ends
-      apb_access(1'b0, REG_ID, 32'h0, 1'b1, data, slverr, ended);
-      if (!ended || slverr || data !== ID_VALUE)
-        fail($sformatf("ID read in the first cycle after reset: ended %0d error %0d data %h", ended, slverr, data));
-
-      if (core && !apb && accepted) begin
-        wait_command_end(seq, status);
-        if (status.result != RESULT_OK && status.result != RESULT_ABORTED)
-          fail($sformatf("insert pending through a core reset ended with result %0d", status.result));
+    pulse_done = 1'b0;
+    fork
+      begin
+        #(delay);
+        capture_at_fall_ps = loop_capture_ps;
+        if (core && apb)
+          both_reset_pulse();
+        else if (core)
+          core_reset_pulse();
+        else
+          apb_reset_pulse();
+        pulse_done = 1'b1;
       end
-      if (core) begin
-        check_after_core_reset();
-      end else begin
-        wait_command_port(status);
-        if (status.count == count_before + 1) begin
-          table_commit();
-        end else begin
-          table_abandon();
-          if (status.count != count_before)
-            fail($sformatf("count %0d after an APB reset during an insert into %0d", status.count, count_before));
-        end
-      end
+    join_none
+    apb_access(1'b1, REG_CMD, value, 1'b0, data, slverr, ended);
+    accepted = ended && !slverr;
+    command_time = apb_end_time;
+    wait (pulse_done);
 
-      // the next command is not confused with the last one
-      segment.bound = segment.bound + 34'h10;
-      insert(segment, insert_result(segment));
-      probe(segment.bound, 12'h3, 1'b0);
-      drain_probes();
+    // first cycle after the reset ends
+    apb_access(1'b0, REG_ID, 32'h0, 1'b1, data, slverr, ended);
+    if (!ended || slverr || data !== ID_VALUE)
+      fail($sformatf("ID read in the first cycle after reset: ended %0d error %0d data %h", ended, slverr, data));
+  endtask
+
+  // One insert across a reset, at an offset drawn from the step or aimed at a cycle of the command transfer
+  task automatic insert_across_reset(bit core, bit apb, int step, int index);
+    segment_t segment;
+    status_t  status;
+    bit       accepted;
+    bit       seq;
+    bit       finished;
+    int       count_before;
+
+    count_before = table_count[table_now];
+    segment = make_segment(34'h4_0000 + 34'(step) * 34'h100, 35'h20, 36'h1000 + 36'(step), 1'b1, 1'b1);
+    write_segment(segment);
+    wait_command_port(status);
+    seq = !status.seq;
+    begin_command();
+    table_insert(segment);
+    if (index < 0)
+      write_across_reset(core, apb, real'(step) * 0.83 * pclk_period + 0.13 * real'(step % 7), 32'(OP_INSERT),
+                         accepted);
+    else
+      write_in_cycle(core, apb, index, 1'b0, 32'(OP_INSERT), accepted, finished);
+
+    if (core && !apb && accepted) begin
+      wait_command_end(seq, status);
+      if (status.result != RESULT_OK && status.result != RESULT_ABORTED)
+        fail($sformatf("insert pending through a core reset ended with result %0d", status.result));
     end
+    if (core) begin
+      check_after_core_reset();
+    end else begin
+      wait_command_port(status);
+      if (status.count == count_before + 1) begin
+        table_commit();
+      end else begin
+        table_abandon();
+        if (status.count != count_before)
+          fail($sformatf("count %0d after an APB reset during an insert into %0d", status.count, count_before));
+      end
+    end
+
+    // the next command is not confused with the last one
+    segment.bound = segment.bound + 34'h10;
+    insert(segment, insert_result(segment));
+    probe(segment.bound, 12'h3, 1'b0);
+    drain_probes();
+  endtask
+
+  // STATUS LOOP
+  // The bench runs the status handshake from the two reset pins exactly as the
+  // crossing does, so that a reset can be aimed at a cycle of a status return.
+  logic [1:0]  loop_rst_n;
+  logic [47:0] loop_history;
+  logic        loop_core_reset;
+  logic [1:0]  loop_taken_seen;
+  logic        loop_offer;
+  logic [1:0]  loop_presetn;
+  logic        loop_apb_reset;
+  logic [1:0]  loop_offer_seen;
+  logic        loop_taken;
+  longint      loop_capture_ps;         // last pclk edge that took the bundle
+  longint      loop_period_ps;          // from the capture before it
+  realtime     loop_now;
+
+  always @(posedge clk) begin
+    loop_rst_n <= {loop_rst_n[0], rst_n};
+    loop_history <= {loop_history[46:0], loop_rst_n[1]};
+    loop_core_reset <= !(&loop_history[47:32]);
+    loop_taken_seen <= {loop_taken_seen[0], loop_taken};
+    loop_offer <= !loop_core_reset && !loop_taken_seen[1];
+  end
+
+  always @(posedge pclk) begin
+    loop_presetn <= {loop_presetn[0], presetn};
+    loop_apb_reset <= !loop_presetn[1];
+    loop_offer_seen <= {loop_offer_seen[0], loop_offer};
+    loop_taken <= !loop_apb_reset && loop_offer_seen[1];
+    if (loop_offer_seen[1] === 1'b1 && loop_taken === 1'b0) begin
+      loop_now = $realtime;
+      loop_period_ps = longint'(loop_now * 1000.0) - loop_capture_ps;
+      loop_capture_ps = longint'(loop_now * 1000.0);
+    end
+  end
+
+  // TRANSFER CYCLES
+  // Edges are counted from the RTL: the request through two clk flops and the
+  // accepting edge, start and settling, the acknowledge through two pclk flops,
+  // then the same for the release, and for a pop or a snapshot the status
+  // bundle that carries its end (load, two pclk flops and the capture, the
+  // taken level back through two clk flops, and the release of both levels).
+  localparam int CYCLES_COMMAND = 15;
+  localparam int CYCLES_RETURN  = 29;
+
+  function automatic longint clk_edge_after(longint after_ps, int count);
+    longint half;
+    longint first;
+    half = longint'(clk_period * 500.0);
+    first = after_ps < half ? half : half + ((after_ps - half) / (2 * half) + 1) * 2 * half;
+    return first + longint'(count - 1) * 2 * half;
+  endfunction
+
+  function automatic longint pclk_edge_after(longint after_ps, int count);
+    longint period;
+    longint first;
+    period = 2 * longint'(pclk_period * 500.0);
+    first = after_ps < 370 ? 370 : 370 + ((after_ps - 370) / period + 1) * period;
+    return first + longint'(count - 1) * period;
+  endfunction
+
+  // Bounds of one cycle of the transfer that a CMD write taken at request_ps starts
+  function automatic void transfer_cycle(input int index, input longint request_ps, output longint low_ps,
+                                         output longint high_ps, output longint capture_ps,
+                                         output longint finish_ps, output string name);
+    longint period;
+    longint clk_ps;
+    longint edges [16];
+    longint loop_edges [14];
+    string  labels [16];
+    string  loop_labels [14];
+
+    period = 2 * longint'(pclk_period * 500.0);
+    clk_ps = 2 * longint'(clk_period * 500.0);
+
+    // command and acknowledge
+    edges[0] = request_ps - period;
+    edges[1] = request_ps;
+    for (int k = 1; k <= 5; k++)
+      edges[k + 1] = clk_edge_after(request_ps, k);
+    for (int k = 1; k <= 3; k++)
+      edges[k + 6] = request_ps + longint'(k) * period;
+    for (int k = 1; k <= 3; k++)
+      edges[k + 9] = clk_edge_after(request_ps + 3 * period, k);
+    for (int k = 4; k <= 6; k++)
+      edges[k + 9] = request_ps + longint'(k) * period;
+    labels = '{"A-1", "A0", "C1", "C2", "C3", "C4", "C5", "A1", "A2", "A3", "R1", "R2", "R3", "A4", "A5", "A6"};
+
+    // the first bundle loaded after the settling cycle ends
+    capture_ps = loop_capture_ps;
+    while (clk_edge_after(capture_ps - 3 * period, 3) < clk_edge_after(request_ps, 6))
+      capture_ps += 6 * period;
+    loop_edges[1] = clk_edge_after(capture_ps - 3 * period, 3);
+    loop_edges[0] = loop_edges[1] - clk_ps;
+    loop_edges[2] = capture_ps - 2 * period;
+    loop_edges[3] = capture_ps - period;
+    loop_edges[4] = capture_ps;
+    for (int k = 1; k <= 3; k++)
+      loop_edges[k + 4] = clk_edge_after(capture_ps, k);
+    for (int k = 1; k <= 3; k++)
+      loop_edges[k + 7] = capture_ps + longint'(k) * period;
+    for (int k = 1; k <= 3; k++)
+      loop_edges[k + 10] = clk_edge_after(capture_ps + 3 * period, k);
+    loop_labels = '{"D-1", "D0", "B1", "B2", "B3", "D1", "D2", "D3", "B4", "B5", "B6", "D4", "D5", "D6"};
+    finish_ps = request_ps + 7 * period > capture_ps + period ? request_ps + 7 * period : capture_ps + period;
+
+    if (index < CYCLES_COMMAND) begin
+      low_ps = edges[index];
+      high_ps = edges[index + 1];
+      name = {labels[index], "..", labels[index + 1]};
+    end else if (index < CYCLES_RETURN - 1) begin
+      low_ps = loop_edges[index - CYCLES_COMMAND];
+      high_ps = loop_edges[index - CYCLES_COMMAND + 1];
+      name = {loop_labels[index - CYCLES_COMMAND], "..", loop_labels[index - CYCLES_COMMAND + 1]};
+    end else begin
+      low_ps = finish_ps - period;
+      high_ps = finish_ps;
+      name = "F-1..F";
+    end
+  endfunction
+
+  // Start a CMD write at the next pclk edge that lets a reset fall inside the cycle
+  task automatic write_in_cycle(input bit core, input bit apb, input int index, input bit with_return,
+                                input logic [31:0] value, output bit accepted, output bit finished);
+    longint request_ps;
+    longint low_ps;
+    longint high_ps;
+    longint capture_ps;
+    longint finish_ps;
+    longint fall_ps;
+    longint flag_ps;
+    string  name;
+    string  outcome;
+    int     waits;
+    realtime now;
+
+    // The write starts at the next falling pclk edge and is taken 2.5 periods later.
+    // A cycle narrower than 20 ps, or a status loop not yet at its steady period,
+    // moves the write on by one period.
+    waits = 0;
+    forever begin
+      @(negedge pclk);
+      now = $realtime;
+      request_ps = longint'(now * 1000.0) + 5 * longint'(pclk_period * 500.0);
+      transfer_cycle(index, request_ps, low_ps, high_ps, capture_ps, finish_ps, name);
+      if (high_ps - low_ps >= 20 && (!with_return || loop_period_ps == 12 * longint'(pclk_period * 500.0)))
+        break;
+      waits++;
+      if (waits > 20) begin
+        fail($sformatf("no start found for transfer cycle %0d", index));
+        break;
+      end
+    end
+    fall_ps = (low_ps + high_ps) / 2;
+
+    // A core reset ends a pending command from the third pclk edge after its flag rises
+    flag_ps = clk_edge_after(fall_ps, 3);
+    finished = finish_ps <= pclk_edge_after(flag_ps, 2);
+    outcome = with_return && core && !apb && finished ? ", ends first" : "";
+    $display("RESET %0s cycle %0d (%0s) of %0s at %0.3f ns from A0%0s",
+             core && apb ? "rst_n+presetn" : core ? "rst_n" : "presetn", index, name,
+             value[2:0] == OP_POP ? "pop" : value[2:0] == OP_SNAPSHOT ? "snapshot" : "insert",
+             real'(fall_ps - request_ps) / 1000.0, outcome);
+
+    now = $realtime;
+    write_across_reset(core, apb, real'(fall_ps) / 1000.0 - now, value, accepted);
+    if (accepted && longint'(command_time * 1000.0) != request_ps + 2 * longint'(pclk_period * 500.0))
+      fail($sformatf("CMD write for cycle %0d ended at %0.3f ns, not one period after the planned edge", index, command_time));
+    if (with_return && (capture_ps - capture_at_fall_ps) % (12 * longint'(pclk_period * 500.0)) != 0)
+      fail($sformatf("status loop off its planned phase when the reset of cycle %0d fell", index));
+  endtask
+
+  // POPS AND SNAPSHOTS ACROSS RESETS
+  // The ports stay idle but for single requests on port 0, so the log holds
+  // exactly the faults that the bench records, in order.
+  int log_taken;                        // recorded faults already popped
+
+  task automatic load_log(int records);
+    int tries;
+    tries = 0;
+    while (fault_events.size() - log_taken < records) begin
+      port_shots[0]++;
+      wait_clk(LATENCY + 6);
+      tries++;
+      if (tries > 8) begin
+        fail("port 0 requests did not fault");
+        break;
+      end
+    end
+  endtask
+
+  function automatic bit record_is(record_t record, fault_event_t events [$], int event_index);
+    fault_event_t expected;
+    if (event_index >= events.size())
+      return !record.valid;
+    expected = events[event_index];
+    return record.valid && record.port == expected.port && record.addr == expected.addr
+           && record.write == expected.write && record.code == expected.code
+           && record.level == events.size() - event_index - 1;
+  endfunction
+
+  task automatic pop_across_reset(bit core, bit apb, int index);
+    record_t      record;
+    record_t      records [$];
+    fault_event_t recorded [$];
+    status_t      status;
+    bit           accepted;
+    bit           seq;
+    bit           finished;
+    int           first;
+
+    load_log(2);
+    first = log_taken;
+    recorded = fault_events;
+    wait_command_port(status);
+    seq = !status.seq;
+    write_in_cycle(core, apb, index, 1'b1, 32'(OP_POP), accepted, finished);
+
+    // A pop that ended before the core reset keeps its record; one still pending ends as ABORTED
+    if (core && !apb && accepted) begin
+      if (finished) begin
+        read_status(status);
+        if (status.result == RESULT_ABORTED)
+          fail($sformatf("pop that ended before the core reset of cycle %0d reads ABORTED", index));
+        read_record(record);
+        if (!record_is(record, recorded, first))
+          fail($sformatf("pop that ended before the core reset of cycle %0d shows port %0d addr %h level %0d",
+                         index, record.port, record.addr, record.level));
+      end else begin
+        wait_command_end(seq, status);
+        if (status.result != RESULT_ABORTED)
+          fail($sformatf("pop pending at the core reset of cycle %0d ended with result %0d", index, status.result));
+      end
+    end
+    if (apb)
+      expect_read(REG_FLT_INFO, 32'h0, "FLT_INFO after APB reset");
+
+    // the next pop takes the oldest record left
+    if (core) begin
+      check_after_core_reset();
+      log_taken = 0;
+      load_log(1);
+      first = 0;
+    end else begin
+      wait_command_port(status);
+    end
+    pop_record(record);
+    if (record_is(record, fault_events, first)) begin
+      log_taken = first + 1;
+    end else if (!core && record_is(record, fault_events, first + 1)) begin
+      log_taken = first + 2;
+    end else begin
+      fail($sformatf("pop after the reset of cycle %0d shows valid %0d port %0d addr %h level %0d", index,
+                     record.valid, record.port, record.addr, record.level));
+      drain_log(records);
+      log_taken = fault_events.size();
+    end
+  endtask
+
+  task automatic snapshot_across_reset(bit core, bit apb, int index);
+    status_t     status;
+    bit          accepted;
+    bit          seq;
+    bit          finished;
+    longint      expected [3];
+    longint      counters [4];
+    logic [31:0] data;
+
+    port_shots[0]++;
+    wait_clk(LATENCY + 6);
+    expected = '{count_lookups[0], count_faults[0], count_stalls[0]};
+    wait_command_port(status);
+    seq = !status.seq;
+    write_in_cycle(core, apb, index, 1'b1, 32'(OP_SNAPSHOT), accepted, finished);
+
+    // A snapshot that ended before the core reset keeps its counts
+    if (core && !apb && accepted) begin
+      if (finished) begin
+        read_status(status);
+        if (status.result == RESULT_ABORTED)
+          fail($sformatf("snapshot that ended before the core reset of cycle %0d reads ABORTED", index));
+        for (int i = 0; i < 3; i++) begin
+          reg_read(REG_CNT_LOOKUPS + 8'(4 * i), data);
+          if (data != 32'(expected[i]))
+            fail($sformatf("snapshot that ended before the core reset of cycle %0d: counter %0d reads %0d, expected %0d",
+                           index, i, data, expected[i]));
+        end
+      end else begin
+        wait_command_end(seq, status);
+        if (status.result != RESULT_ABORTED)
+          fail($sformatf("snapshot pending at the core reset of cycle %0d ended with result %0d", index, status.result));
+      end
+    end
+    if (apb)
+      expect_read(REG_CNT_LOOKUPS, 32'h0, "CNT_LOOKUPS after APB reset");
+
+    // the next snapshot shows the counts of its own cycle
+    if (core) begin
+      check_after_core_reset();
+      port_shots[0]++;
+      wait_clk(LATENCY + 6);
+    end else begin
+      wait_command_port(status);
+    end
+    snapshot(0, counters);
+    if (counters[0] != count_lookups[0] || counters[1] != count_faults[0] || counters[3] > counters[1]
+        || (stalls_known && counters[2] != count_stalls[0]))
+      fail($sformatf("snapshot after the reset of cycle %0d: %0d lookups %0d faults %0d stalls %0d dropped, expected %0d %0d %0d",
+                     index, counters[0], counters[1], counters[2], counters[3], count_lookups[0], count_faults[0],
+                     count_stalls[0]));
+  endtask
+
+  // A reset in each cycle of the command transfer (inserts), then of a pop and of a snapshot
+  task automatic sweep_cycles(bit core, bit apb, int first_step);
+    record_t records [$];
+
+    for (int index = 0; index < CYCLES_COMMAND; index++)
+      insert_across_reset(core, apb, first_step + index, index);
+
+    set_traffic(MODE_IDLE);
+    drain_ports();
+    drain_log(records);
+    record_faults = 1'b1;
+    fault_events = {};
+    log_taken = 0;
+    for (int index = 0; index < CYCLES_RETURN; index++)
+      pop_across_reset(core, apb, index);
+    record_faults = 1'b0;
+
+    for (int n = 1; n < PORTS; n++)
+      port_mode[n] = MODE_RANDOM;
+    for (int index = 0; index < CYCLES_RETURN; index++)
+      snapshot_across_reset(core, apb, index);
   endtask
 
   task automatic test_reset_apb();
@@ -1700,6 +2057,7 @@ module atu_top_tb;
     delete(34'h10, RESULT_OK);
 
     sweep_resets(1'b0, 1'b1, 12);
+    sweep_cycles(1'b0, 1'b1, 12);
     set_traffic(MODE_IDLE);
     drain_ports();
   endtask
@@ -1741,6 +2099,7 @@ module atu_top_tb;
     both_reset_pulse();
     check_after_core_reset();
     sweep_resets(1'b1, 1'b1, 6);
+    sweep_cycles(1'b1, 1'b1, 6);
     set_traffic(MODE_IDLE);
     drain_ports();
   endtask
