@@ -3,7 +3,9 @@ Design review
 
 Every finding below was shown with a concrete case worked through the plan,
 and the plan holds the fixed design. R1 to R8 come from the review of the
-first plan, and C1 to C5 from a later reading of the fixed plan.
+first plan, and C1 to C5 from a later reading of the fixed plan. C6 was found
+while the reset runs were extended to every cycle of the clock crossings, after
+the RTL freeze, and stays open.
 
 .. list-table::
    :header-rows: 1
@@ -100,8 +102,9 @@ first plan, and C1 to C5 from a later reading of the fixed plan.
        engine, so only the APB bus and the west reset and clock pins cross.
        Spine-side pins are grouped at the east end of each partition, so
        only partitions 0 and 4 use the gaps.
-     - ``make top-check`` (gap count on the placed top, north 46%, south
-       31%) and the top's global route without overflow.
+     - ``make top-check`` on the placed top: 84 nets in the north gap and 78
+       in the south gap against 448 allowed, and at global route a fullest
+       cut of 221 and 189 nets. The top's global route has no overflow.
    * - R8
      - A trunk from a west-edge ``clk`` pin through a gap to the spine
        centre and back is about 550 um (230 to 290 ps), which leaves little
@@ -113,8 +116,9 @@ first plan, and C1 to C5 from a later reading of the fixed plan.
        columns 2 and 3, with the trunk down that channel to the spine
        centre (about 420 um). The partition outline is resized from the
        trial synthesis.
-     - ``make clock-tree``: 412 ps insertion and 47 ps skew at SS across
-       both levels. ``make lookup-check``: 52.0% utilization.
+     - ``make clock-tree`` on the routed levels: 419.8 ps insertion and
+       53.7 ps skew at SS across both levels. ``make lookup-check``: 52.1%
+       utilization.
    * - C1
      - ``clk`` and ``pclk`` in asynchronous clock groups. Timing then drops
        every path between them, and the ``set_max_delay`` bounds with them.
@@ -151,7 +155,9 @@ first plan, and C1 to C5 from a later reading of the fixed plan.
        command ends ``ABORTED``, and commands are refused until fresh status
        has crossed.
      - Top bench ``+test=reset_core``, the pulse at twelve offsets across a
-       command transfer, the pending command ending ``ABORTED`` and the next
+       command transfer and then in every cycle of the command, status,
+       pop and snapshot transfers (tb/README.rst, section Resets across the
+       clock crossings), the pending command ending ``ABORTED`` and the next
        completing. Crossing model with a core reset during a command.
    * - C4
      - ``presetn`` falls 0.2 ns before the ``pclk`` edge that ends a ``CMD``
@@ -165,7 +171,9 @@ first plan, and C1 to C5 from a later reading of the fixed plan.
        supersedes the asynchronous assertion of R6.
      - Top bench reset runs, which check that each ready output changes
        only on an edge of its own clock and that ``apb_pready`` is low from
-       the third ``pclk`` edge after ``presetn`` falls.
+       the third ``pclk`` edge after ``presetn`` falls, with each reset alone
+       and both together at their minimum lengths in every cycle of the four
+       clock-crossing transfers (219 pulses, all passing).
    * - C5
      - With 10 um gaps, the north gap carries the 168 spine-side pins of
        partition 0 and the 43 APB inputs, 211 wires against 364 M4 and M6
@@ -178,3 +186,17 @@ first plan, and C1 to C5 from a later reading of the fixed plan.
        spine-side pins take the east 24 um of its south edge, so partition 1
        leaves the north gap.
      - ``make top-check``, as R7.
+   * - C6
+     - ``rst_n`` falls while the status crossing is one ``pclk`` edge from a
+       capture. The core reset forces the offer low, ``held`` reloads at the
+       next ``clk`` edge, and the capture can follow within one ``clk``
+       period, against the two-edge rule of the qualified crossing. The APB
+       side counts that bundle as stale while ``core_reset_seen`` is set, so
+       no command acts on it, but ``STATUS`` can show a mix of old and new
+       fields until the next capture.
+     - low
+     - Not fixed. The RTL is frozen, and the case is listed as open in the
+       README.
+     - Not covered: a zero-delay simulation cannot show a bundle captured
+       while it changes. Found by reading the RTL against the reset runs
+       (tb/README.rst, section Resets across the clock crossings).
