@@ -107,7 +107,7 @@ ci-function:
 	signoff run signoff/atu_lookup.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/lookup_function
 	signoff run signoff/atu_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/top_function
 
-ci-flow: lookup-place lookup-check lookup-placed-check scan-lookup lookup-equiv top-equiv
+ci-flow: lookup-place lookup-check lookup-placed-check lookup-supply-vias-bad scan-lookup lookup-equiv top-equiv
 
 lookup-placed-check: $(BUILD)/lookup/placed.odb
 	CHECK_DATABASE=$< CHECK_SDC=constraints/atu_lookup_func.sdc $(PNR) flow/check_placed.tcl \
