@@ -15,16 +15,16 @@ atu_top,bench_latency_cycles,15
 atu_top,bench_lookup_rate_pct,100
 atu_top,bench_update_cycles,1202
 atu_top,bench_update_lookup_rate_pct,51
-atu_top,cell_area_um2,2954.51
+atu_top,cell_area_um2,3025.03
 atu_top,core_area_um2,149984
 atu_top,die_area_um2,151770
 atu_top,excepted_endpoints,1296
 atu_top,exceptions,18
-atu_top,hold_slack_ns,0.003207
+atu_top,hold_slack_ns,0.012478
 atu_top,max_delays_ns,11
 atu_top,period_ns,1
-atu_top,power_mw,161.711
-atu_top,setup_slack_ns,0.064046
+atu_top,power_mw,161.815
+atu_top,setup_slack_ns,0.063012
 atu_top,synth_cells,14147
 atu_top,timed_endpoints,20434
-atu_top,wire_length_um,297022
+atu_top,wire_length_um,297698
