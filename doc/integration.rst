@@ -3,9 +3,10 @@ Integration notes
 
 The unit is delivered as one hard macro, ``atu_top``, routed on M1 to M7 with
 its power mesh on M8 and M9. It holds eight copies of the lookup partition
-``atu_lookup``, whose own views are delivered too, so that a chip team can
-time or check a partition alone. ``make handoff`` gathers the views in
-``build/handoff/``.
+``atu_lookup``, whose own views are delivered beside it, so that a chip team
+can time or check a partition alone. ``make handoff`` builds every view from
+the committed files into ``build/handoff/``. The figures below come from the
+runs named in ``runs/README.rst``.
 
 Views
 -----
@@ -23,57 +24,161 @@ Views
      - ``atu_top.lef``, an abstract of the routed top
      - ``atu_lookup.lef``
    * - Liberty
-     - not written; the top is timed flat or by its netlist and SPEF
-     - ``atu_lookup_SS.lib``, ``_TT.lib``, ``_FF.lib``, each written in a
-       session with one corner loaded
+     - ``atu_top_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - ``atu_lookup_SS.lib``, ``_TT.lib``, ``_FF.lib``
    * - Netlist, SPEF
      - ``atu_top.v``, ``atu_top.spef``
      - ``atu_lookup.v``, ``atu_lookup.spef``
    * - Constraints
      - ``atu_top_func.sdc``, ``atu_top_shift.sdc``
-     - ``atu_lookup.sdc``
+     - ``atu_lookup_func.sdc``, ``atu_lookup_shift.sdc``
+   * - Rule checks
+     - ``rule_checks.txt``, ``drc_markers.txt``
+     - ``rule_checks.txt``, ``drc_markers.txt``
 
 The SRAM macros have no layout in the kit, so they are empty cells in the GDS
-and are taken by their LEF pins in the decks.
+and are taken by their LEF pins in the decks. ``rule_checks.txt`` holds the
+three manufacturability rules (clock trunk layers, cell padding, reserved M7
+tracks) and the DRC and LVS items of the level's sign-off run.
+``drc_markers.txt`` lists every marker of the deck, including those of the
+rules that the kit's own blocks break and that sign-off does not judge.
 
 Pins and floorplan
 ------------------
 
-The outline is 550.944 x 275.472 um. The fabric ports sit four on the north
-edge and four on the south edge, west to east in port order, each over its
-partition. APB, ``pclk``, ``rst_n``, ``presetn`` and ``irq_fault`` are on the
-west edge at the spine, ``clk`` on the north edge over the channel between
-columns 2 and 3, and the scan ports on the east edge at the spine.
+The outline is 550.944 x 275.472 um (151,770 um2). The fabric ports sit four
+on the north edge and four on the south edge, west to east in port order, each
+over its partition. APB, ``pclk``, ``rst_n``, ``presetn`` and ``irq_fault`` are
+on the west edge at the spine, ``clk`` on the north edge over the channel
+between columns 2 and 3, and the scan ports on the east edge at the spine.
 
 - The TSV keep-out (207 x 44 um at x 35.7 to 242.7 um, y 115.7 to 159.7 um)
-  holds no cells and no signal wires. Only the M8 and M9 mesh crosses it.
+  holds no cells and no signal wires. The M7 straps stop 0.1 um outside it,
+  and only the M8 and M9 mesh crosses it.
 - Every fourth M7 track over the whole outline, from the first, is blocked
-  for the chiplet's die-level routes.
-- The port budgets are 350 ps in and 400 ps out on the fabric ports and 5 ns
-  each way on APB, against the mean clock arrival at the unit's registers,
-  with a ``BUFx2_ASAP7_75t_R`` driver and 4 fF of load.
+  for the chiplet's die-level routes. No wire or strap of the unit uses them.
+- The partition outline is 126.144 x 93.96 um (11,852 um2). Its pins are on
+  M4, M3 and M5 at its north (fabric) and south (spine) edges, and its supply
+  pins are the M6 straps.
 
 Clocks and resets
 -----------------
 
 ``clk`` runs at 1.0 GHz and ``pclk`` at 100 MHz, asynchronous to each other.
-The unit's own clock insertion is 420 ps at SS from the ``clk`` pin to the
-furthest register or macro, with 54 ps of skew over both levels. ``clk`` must
-stay faster than ``pclk`` in functional mode (the command crossing relies on at
-least one ``clk`` edge between two ``pclk`` edges). Both resets are
-asynchronous inputs, synchronized inside. Their minimum lengths and their
-effects are given in the interface specification (section Clocks and
-resets). Both clocks must run while a reset is low.
+``clk`` enters on the north edge and its trunk runs on M6 and M7 down the
+channel between columns 2 and 3 to a root at the spine. Insertion and skew
+across both levels, from the ``clk`` pin to every register and macro clock
+pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Insertion
+     - Skew
+   * - ``clk``
+     - SS
+     - 419.8 ps
+     - 53.7 ps
+   * - ``clk``
+     - FF
+     - 258.1 ps
+     - 35.8 ps
+   * - ``pclk``
+     - SS
+     - 237.2 ps
+     - 3.5 ps
+   * - ``pclk``
+     - FF
+     - 156.2 ps
+     - 3.9 ps
+
+``clk`` must stay faster than ``pclk`` in functional mode, because the command
+crossing relies on at least one ``clk`` edge between two ``pclk`` edges.
+
+Both resets are asynchronous inputs, synchronized inside, and either may be
+asserted alone, in any order or together. ``rst_n`` must stay low for at least
+64 ``clk`` cycles and 4 ``pclk`` periods, ``presetn`` for at least 4 ``pclk``
+periods, and both clocks must run while a reset is low. At power-up both are
+held low together. After ``rst_n`` rises the core clears its table and the
+ports open within 600 ``clk`` cycles. After either reset APB commands are
+refused until fresh core status has crossed. The interface specification
+(section Clocks and resets) gives the effects in full.
 
 Power
 -----
 
-The supplies are ``VDD`` and ``VSS``, fed from a bump array on M9, each rail's
-bumps 40 um apart and none over the keep-out. The bump coordinates are in
-``signoff/atu_top.power.toml``. The static drop is within 1.5% at each level,
-so within 3% over both. The sign-off power uses the plan's SRAM power (2 mW
-for each 256-word macro and 1 mW for each smaller one at full rate). With the
-kit's SRAM figure, about 2.7 mW for each macro, the top's drop reads 2.25%.
+The supplies are ``VDD`` and ``VSS`` at 0.7 V. The top's mesh has 1.6 um
+straps at 8 um pitch on M8 and on M9, with one-track M7 straps at 5.12 um pitch
+that reach the partitions' M6 supply pins and, through stacked vias, the top's
+M1 and M2 rails. The mesh is fed from a bump array on M9, each rail's bumps
+40 um apart, the two rails offset by half a step, and none over the keep-out.
+The bump coordinates and feed points are in ``signoff/atu_top.power.toml``.
+
+The static drop is shared 1.5% to each level. The partition alone, fed at its
+M6 pins, drops 0.48%. The top, with the partitions inside it, drops 1.48% on
+VDD and 1.45% on VSS, worst inside the partitions at the rows farthest from
+their pins. The sign-off power uses the plan's SRAM power, 2 mW for each
+256-word macro and 1 mW for each smaller one at full rate, because the kit's
+SRAM views give only a typical energy per edge. With the kit's figure, about
+2.7 mW for each macro, the top's drop reads 2.25%.
+
+Timing views
+------------
+
+Each Liberty view is written from the routed database and its SPEF in a
+session with only its own corner loaded, so that the fast view does not take
+the slow clock-to-output delays. The views are written from a copy of the
+functional SDC without its ``set_driving_cell`` lines, since the model would
+otherwise count the port driver into every arc. A view's arcs run from its
+clock pin and carry the clock tree inside, so it must be timed with propagated
+clocks.
+
+``make model-compare`` times the top's view and the flat routed netlists of
+both levels under one bare SDC (zero port delays against the clock ports, no
+derate or uncertainty), port group by port group, at SS, TT and FF. At the
+outputs the view is within 1 ps of flat timing. At the inputs it is 12 to
+58 ps pessimistic, for setup and hold alike, and nowhere optimistic.
+
+The hand-off SDCs stand alone. Their port budgets are the delays that the
+timer resolved on the routed clock tree, each against the register clock pin
+that ``-reference_pin`` names, and every exception keeps its reason as a
+comment. Timed with them, each level gives the same worst setup and hold
+slack at SS and FF as with the project's constraints. The budgets are 350 ps
+in and 400 ps out on the fabric ports and 5 ns each way on APB, with a
+``BUFx2_ASAP7_75t_R`` driver and 4 fF of load.
+
+The SRAM views are typical only. The constraints derate the macros' cell
+delays by 10% each way at every corner. Every setup and hold figure on a path
+through a macro, the partition's Liberty arcs that pass through one, and the
+power and IR drop figures rest on that typical model.
+
+Margins
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``atu_lookup``
+     - ``atu_top``
+   * - Setup slack at SS
+     - +186 ps
+     - +63.0 ps
+   * - Hold slack, worst corner
+     - +14.7 ps (FF)
+     - +12.5 ps (FF)
+   * - Static IR drop
+     - 0.48%
+     - 1.48%
+   * - Utilization
+     - 52.1%
+     - channels of 10.08 um
+
+Flat timing of both levels together (``make flat-timing``) reads hold
++15.1 ps at FF over the whole unit and +31.1 ps on the worst path across a
+partition's boundary.
 
 Test
 ----
@@ -83,5 +188,6 @@ chains shift between ``scan_in`` and ``scan_out``. Bits 16N to 16N+15 pass
 through ``u_lookup<N>``, bits 128 to 141 hold the top's ``clk`` flops and bits
 142 and 143 its ``pclk`` flops. Every flop inverts once, so a chain of odd
 length returns its input inverted. The longest chain has 272 flops. The
-synchronizer flops are not scanned. Capture mode and fault coverage have not
+synchronizer flops are not scanned. Shift was simulated on the placed and on
+the routed netlists of both levels. Capture mode and fault coverage have not
 been checked.
