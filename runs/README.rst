@@ -134,6 +134,38 @@ runs that decided something are in this folder, named by date and subject.
      - 64 deck markers
      - 2,955
 
+   * - ``lookup-final``, supply vias off the SRAM pin edges, sign-off and
+       release
+     - 8a5eb4e
+     - partition
+     - routed, SIGNOFF PASS
+     - +186
+     - 0
+     - +14.7
+     - 0
+     - 0 (four draws)
+     - 2,526
+   * - ``top-final``, supply vias cut at strap ends, hold ECO to 20 ps
+     - 0852c0d
+     - top
+     - routed, ECO
+     - +40.5
+     - 0
+     - +20.0 (SS +54.9)
+     - 0
+     - 0
+     - 3,025
+   * - ``signoff run`` of the top, fixed vias
+     - 0852c0d
+     - top
+     - sign-off, FAIL only on the two emptied pending rows
+     - +63.0
+     - 0
+     - +12.5
+     - 0
+     - 0 (four draws)
+     - 3,025
+
 Records
 -------
 
@@ -150,3 +182,10 @@ Records
   levels
 - ``2026-12-23-top-signoff.rst``: the top's sign-off runs
 - ``2026-12-23-depth-synthesis.rst``: cell counts at depths 255 and 1,023
+- ``2026-12-23-drc-closure.rst``: the two DRC classes, the extra draws of
+  the deck and the hold and IR margins
+- ``2026-12-23-handoff-views.rst``: the top's timing model against flat
+  timing, the standalone SDCs, scan shift on the routed netlists and the
+  reset sweeps
+- ``2026-12-23-release.rst``: the final sign-off from a clean checkout and
+  the release runs
