@@ -67,3 +67,24 @@ $(EQUIV_TOP_DIR)/verdict.txt: $(EQUIV_TOP_DIR)/inputs.sum
 		--findings $(@D)/in/reference.findings -o $(@D)/in/reference.v $(TOP_RTL) \
 		> $(@D)/reference.log 2>&1 || { tail -20 $(@D)/reference.log; exit 1; }
 	$(call equiv_prove,$(@D),atu_top,clk pclk,,$(EQUIV_LIBERTY))
+
+# ROUTED ECO TOP
+# The release 1.1 top after the ECO stage and its finishing, with its chains stitched and
+# held by scan_en, against the patched copy of the RTL with the partitions as boxes.
+EQUIV_ECO_DIR := $(EQUIV_BUILD)/atu_top_eco
+
+.PHONY: eco-equiv
+eco-equiv: $(EQUIV_ECO_DIR)/verdict.txt
+
+$(EQUIV_ECO_DIR)/inputs.sum: $(BUILD)/eco/top/final.odb $(BUILD)/eco/src/applied flow/equiv_netlist.tcl $(EQUIV_SOURCES) FORCE
+	$(call update_sum,budget=$(EQUIV_BUDGET))
+
+$(EQUIV_ECO_DIR)/verdict.txt: $(EQUIV_ECO_DIR)/inputs.sum
+	@rm -f $@
+	@mkdir -p $(@D)/in
+	EQUIV_DATABASE=$(BUILD)/eco/top/final.odb EQUIV_NETLIST=$(@D)/in/netlist.v \
+		$(PNR) flow/equiv_netlist.tcl > $(@D)/netlist.log 2>&1 || { tail -20 $(@D)/netlist.log; exit 1; }
+	$(EQUIV_REFERENCE) --top atu_top $(addprefix --lib ,$(EQUIV_LIBERTY)) --blackbox atu_lookup --remove-port scan_out \
+		--findings $(@D)/in/reference.findings -o $(@D)/in/reference.v $(ECO_RTL) \
+		> $(@D)/reference.log 2>&1 || { tail -20 $(@D)/reference.log; exit 1; }
+	$(call equiv_prove,$(@D),atu_top,clk pclk,scan_en 0,$(EQUIV_LIBERTY))

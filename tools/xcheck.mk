@@ -2,6 +2,7 @@
 # Each level's netlist starts from X with the kit's cell models; after every reset no control
 # output may be unknown.
 XCHECK_BUILD := $(OWN_BUILD)/xcheck
+XCHECK_TOP_NETLIST ?= $(TOP_NETLIST)
 XCHECK_MODELS = $(SCAN_CELLS) $(sort $(wildcard tb/macros/*.sv))
 XCHECK_SIM = $(SIM) -nospecify --threads $(THREADS) --build-threads $(THREADS) --top xcheck_tb
 
@@ -19,8 +20,8 @@ xcheck: xcheck-lookup-synth xcheck-top-synth xcheck-lookup-layout xcheck-top-lay
 xcheck-lookup-synth: $(SCAN_CELLS) $(LOOKUP_SYNTH)/netlist.v tb/xcheck/xcheck_tb.sv
 	$(call xcheck_run,lookup_synth,,$(LOOKUP_SYNTH)/netlist.v)
 
-xcheck-top-synth: $(SCAN_CELLS) $(LOOKUP_SYNTH)/netlist.v $(TOP_NETLIST) tb/xcheck/xcheck_tb.sv
-	$(call xcheck_run,top_synth,+define+XCHECK_TOP,$(LOOKUP_SYNTH)/netlist.v $(TOP_NETLIST))
+xcheck-top-synth: $(SCAN_CELLS) $(LOOKUP_SYNTH)/netlist.v $(XCHECK_TOP_NETLIST) tb/xcheck/xcheck_tb.sv
+	$(call xcheck_run,top_synth,+define+XCHECK_TOP,$(LOOKUP_SYNTH)/netlist.v $(XCHECK_TOP_NETLIST))
 
 xcheck-lookup-layout: $(SCAN_CELLS) $(OWN_BUILD)/lookup/atu_lookup.v tb/xcheck/xcheck_tb.sv
 	$(call xcheck_run,lookup_layout,,$(OWN_BUILD)/lookup/atu_lookup.v)
