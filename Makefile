@@ -23,14 +23,17 @@ include tools/xcheck.mk
 all: lookup-final lookup-abstract top-final
 
 # SIGN-OFF
-# Every level from the committed files to GDS, the sign-off command on each level (partition
-# first, since the top's level check reads its report), then the project's own checks.
+# Every level from the committed files to GDS, the 1.1 top included, the sign-off command on
+# each level (partition first, since the top's level check reads its report), then the
+# project's own checks and the hand-off.
 SIGNOFF_JOBS ?= 8
 
-signoff: lookup-final lookup-abstract top-final sram-power
+signoff: lookup-final lookup-abstract top-final sram-power eco-final eco-synth
 	signoff run signoff/atu_lookup.toml -j $(SIGNOFF_JOBS)
 	signoff run signoff/atu_top.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) own-checks scan scan-final model-compare lookup-check lookup-rules top-check top-rules handoff
+	signoff run signoff/atu_top_eco.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) own-checks scan scan-final model-compare lookup-check lookup-rules top-check top-rules \
+		eco-checks eco-equiv eco-c6 eco-c6-bad eco-model-compare handoff
 
 # SCAN SHIFT ON THE ROUTED NETLISTS
 # The same shift simulation as on the placed netlists, with the tree and repair buffers in.
@@ -55,14 +58,17 @@ $(BUILD)/kit/fakeram_256x128.lib: flow/sram_power.py
 	python3 flow/sram_power.py $(BUILD)/kit
 
 # HAND-OFF VIEWS
-# GDS, LEF, Liberty, netlist, SPEF and SDC of each level, gathered in one folder.
+# Release 1.1: the partition's views as in 1.0, and GDS, LEF, Liberty, netlist, SPEF and SDC
+# of the ECO top, gathered in one folder.
 HANDOFF := $(BUILD)/handoff
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff
+RELEASE := 1.1
 
 HANDOFF_LOOKUP_ENV = LOOKUP_BUILD=$(BUILD)/lookup LOOKUP_SDC=constraints/atu_lookup_func.sdc \
 	LOOKUP_NET_LAYERS=tools/net_layers.tcl
-HANDOFF_TOP_ENV = $(TOP_BACK_ENV)
+HANDOFF_TOP_ENV = $(ECO_BACK_ENV)
 
-handoff: lookup-final lookup-abstract top-final top-views
+handoff: lookup-final lookup-abstract eco-final eco-views eco-rules eco-model-compare
 	rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)/atu_lookup $(HANDOFF)/atu_top
 	cp $(BUILD)/lookup/final.gds $(HANDOFF)/atu_lookup/atu_lookup.gds
@@ -70,11 +76,11 @@ handoff: lookup-final lookup-abstract top-final top-views
 		$(BUILD)/lookup/atu_lookup_FF.lib $(HANDOFF)/atu_lookup/
 	cp $(BUILD)/lookup/final.v $(HANDOFF)/atu_lookup/atu_lookup.v
 	cp $(BUILD)/lookup/final.spef $(HANDOFF)/atu_lookup/atu_lookup.spef
-	cp $(BUILD)/top/final.gds $(HANDOFF)/atu_top/atu_top.gds
-	cp $(BUILD)/top/atu_top_SS.lib $(BUILD)/top/atu_top_TT.lib $(BUILD)/top/atu_top_FF.lib $(HANDOFF)/atu_top/
-	cp $(BUILD)/top/final.v $(HANDOFF)/atu_top/atu_top.v
-	cp $(BUILD)/top/final.spef $(HANDOFF)/atu_top/atu_top.spef
-	LOOKUP_DB=$(BUILD)/top/final.odb LOOKUP_LEF=$(HANDOFF)/atu_top/atu_top.lef $(PNR) flow/top/abstract.tcl \
+	cp $(ECO_TOP)/final.gds $(HANDOFF)/atu_top/atu_top.gds
+	cp $(ECO_VIEWS) $(HANDOFF)/atu_top/
+	cp $(ECO_TOP)/final.v $(HANDOFF)/atu_top/atu_top.v
+	cp $(ECO_TOP)/final.spef $(HANDOFF)/atu_top/atu_top.spef
+	LOOKUP_DB=$(ECO_TOP)/final.odb LOOKUP_LEF=$(HANDOFF)/atu_top/atu_top.lef $(PNR) flow/top/abstract.tcl \
 		> $(HANDOFF)/atu_top/abstract.log 2>&1 || { tail -20 $(HANDOFF)/atu_top/abstract.log; exit 1; }
 	for mode in func shift; do \
 		HANDOFF_LEVEL=lookup HANDOFF_SDC=constraints/atu_lookup_$$mode.sdc HANDOFF_OUT=$(HANDOFF)/atu_lookup/atu_lookup_$$mode.sdc \
@@ -84,7 +90,16 @@ handoff: lookup-final lookup-abstract top-final top-views
 			$(HANDOFF_TOP_ENV) $(PNR) flow/handoff_sdc.tcl > $(HANDOFF)/atu_top/sdc_$$mode.log 2>&1 \
 			|| { tail -20 $(HANDOFF)/atu_top/sdc_$$mode.log; exit 1; }; \
 	done
-	python3 flow/handoff_reports.py $(BUILD) $(HANDOFF)
+	python3 flow/handoff_reports.py $(HANDOFF) \
+		--level atu_lookup $(HANDOFF_SIGNOFF)/atu_lookup $(BUILD)/lookup/rules.log \
+		--level atu_top $(HANDOFF_SIGNOFF)/atu_top_eco $(ECO_TOP)/rules.log
+	commit=$$(git rev-parse HEAD); \
+		if [ -n "$$(git status --porcelain --untracked-files=no)" ]; then commit=$$commit-dirty; fi; \
+		{ echo "Release $(RELEASE) of the range translation unit"; \
+		echo "Commit $$commit"; \
+		echo "atu_top is the $(RELEASE) top, the functional ECO in eco/ made on the routed 1.0 top."; \
+		echo "The atu_lookup views are unchanged from release 1.0."; } > $(HANDOFF)/RELEASE
+	@cat $(HANDOFF)/RELEASE
 	@ls -l $(HANDOFF)/atu_lookup $(HANDOFF)/atu_top
 
 # PROTOCOL MODELS
@@ -103,17 +118,19 @@ ci: sram-power ci-model ci-function ci-flow ci-early
 ci-model:
 	python3 -m pytest -q model
 
-ci-function:
+ci-function: eco-src
 	signoff run signoff/atu_lookup.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/lookup_function
 	signoff run signoff/atu_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/top_function
+	signoff run signoff/atu_top_eco.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/top_eco_function
 
-ci-flow: lookup-place lookup-check lookup-placed-check lookup-supply-vias-bad scan-lookup lookup-equiv top-equiv
+ci-flow: lookup-place lookup-check lookup-placed-check lookup-supply-vias-bad scan-lookup lookup-equiv top-equiv eco-c6-bad
 
 lookup-placed-check: $(BUILD)/lookup/placed.odb
 	CHECK_DATABASE=$< CHECK_SDC=constraints/atu_lookup_func.sdc $(PNR) flow/check_placed.tcl \
 		> $(BUILD)/lookup/check_placed.log 2>&1; status=$$?; \
 		grep -E '^(PASS|FAIL|check_placed)' $(BUILD)/lookup/check_placed.log; exit $$status
 
-ci-early: lookup-place top-synth
+ci-early: lookup-place top-synth eco-synth
 	signoff run signoff/atu_lookup.toml --early $(BUILD)/lookup/placed.def --out $(CI_OUT)/lookup_early
 	signoff run signoff/atu_top.toml --early $(BUILD)/synth/atu_top/netlist.v --out $(CI_OUT)/top_early
+	signoff run signoff/atu_top_eco.toml --early $(BUILD)/eco/synth/netlist.v --out $(CI_OUT)/top_eco_early

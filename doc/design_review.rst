@@ -5,7 +5,9 @@ Every finding below was shown with a concrete case worked through the plan,
 and the plan holds the fixed design. R1 to R8 come from the review of the
 first plan, and C1 to C5 from a later reading of the fixed plan. C6 was found
 while the reset runs were extended to every cycle of the clock crossings, after
-the RTL freeze, and stays open.
+the RTL freeze, and is fixed in release 1.1. C7 to C10 come from an independent
+reading of the 1.1 fix against the specification and from
+the crossing model.
 
 .. list-table::
    :header-rows: 1
@@ -195,8 +197,47 @@ the RTL freeze, and stays open.
        no command acts on it, but ``STATUS`` can show a mix of old and new
        fields until the next capture.
      - low
-     - Not fixed. The RTL is frozen, and the case is listed as open in the
-       README.
-     - Not covered: a zero-delay simulation cannot show a bundle captured
-       while it changes. Found by reading the RTL against the reset runs
-       (tb/README.rst, section Resets across the clock crossings).
+     - Fixed in release 1.1 by an ECO on the routed top: the offer takes no
+       core reset, so the round trip runs on and the bundle in flight is
+       captured whole (doc/plan.rst, sections Command crossing and Release
+       1.1).
+     - ``held_settled`` (``eco/c6_check.patch``) fails the 1.0 RTL in
+       ``reset_core`` at 2,784 ns (``make eco-c6-bad``, in CI) and passes
+       on 1.1, with all six top runs in sign-off. The crossing model's
+       bundle-age check fails the 1.0 offer at 9 ``clk`` edges a ``pclk``
+       period and passes 1.1 at 5 (``make eco-model``). Run record
+       runs/2026-12-23-release-1.1.rst.
+   * - C7
+     - The 1.1 bench, unchanged from 1.0, runs on the 1.1 RTL. Its own copy
+       of the status handshake still drops the offer on a core reset, so in
+       ``reset_core`` it expects a pop that ends just before the reset to
+       read its own result, while the crossing captures one period later and
+       the pop ends ``ABORTED``, which the interface allows.
+     - low
+     - ``eco/c6_tb.patch`` makes the copy follow the 1.1 crossing.
+     - ``+test=reset_core`` on the 1.1 RTL, in sign-off's bench check.
+   * - C8
+     - The crossing model of 1.0 still clears the offer on a core reset, so
+       it does not model 1.1, and it has no check of the two-edge rule.
+     - low
+     - ``eco/c6_model.patch`` adds ``OFFER_CORE_RESET`` (1 as in 1.0) and the
+       bundle-age check ``HELD_AGE_CHECK``.
+     - ``make eco-model``: 1.1 passes, the 1.0 offer fails (model/README.rst
+       in the patched copy).
+   * - C9
+     - An APB reset alone clears ``taken`` before the core has seen it high.
+       The offer falls and rises again while the APB side still sees the old
+       offer, and the core reloads ``held`` three ``clk`` edges after the
+       ``pclk`` edge that cleared ``taken``. With four ``clk`` edges in a
+       ``pclk`` period, the next capture takes it one edge later.
+     - low
+     - None needed: ``func`` has 9 or 10 edges a period and ``shift`` does
+       not use the crossing. The plan states the limit of five edges.
+     - ``make eco-model``: the bundle-age check passes at 5 edges and fails
+       at 4.
+   * - C10
+     - After the 1.1 change ``status_crossing`` keeps an input
+       ``core_reset`` that nothing reads.
+     - low
+     - ``eco/c6_rtl.patch`` removes the port and its connection.
+     - Sign-off's design and structure checks on the 1.1 top.

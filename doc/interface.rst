@@ -421,6 +421,23 @@ when the next insert or delete ends. ``STATUS.core_reset`` is 1 while the core
 is in reset or clearing the table. ``STATUS.ready`` is 1 when the APB side has
 fresh core status and takes a command.
 
+``STATUS`` is a copy of a bundle that the core loads in one ``clk`` cycle and
+that crosses to ``pclk`` whole, so the fields of one read always belong
+together. The copy is refreshed every five to six ``pclk`` periods, also while
+the core is in reset. During a core reset ``count`` can already read 0 and
+``cleared`` 1 while ``core_reset`` is still 1. After either reset the fields
+other than ``core_reset`` and ``ready`` describe the core only once ``ready``
+is 1. After power-up, with both resets applied, ``STATUS`` is undefined until
+the second bundle after the APB reset has crossed, about ten ``pclk``
+periods, while ``ready`` reads 0.
+
+This holds from release 1.1. In release 1.0 a core reset could clear the
+offer of a bundle that the APB side was about to capture, and the bundle was
+then reloaded while it was captured. ``STATUS`` could show a mix of old and
+new fields until the next capture, about five ``pclk`` periods later (review
+case C6). No command acted on such a bundle, because it never counted as
+fresh.
+
 Fault log and counters
 ----------------------
 

@@ -314,6 +314,28 @@ sticky cleared flag and a core-in-reset level) crosses continuously as a held,
 qualified bundle. It is owned by the core, so an APB reset never loses it.
 Counter snapshots and fault log pops use the same command path.
 
+``status_crossing`` moves the bundle by a four-phase handshake. The core
+raises ``offer`` with ``held`` loaded, the APB side captures ``held`` at the
+first ``pclk`` edge where it sees ``offer`` and has not yet set ``taken``,
+then sets ``taken``. The core drops ``offer`` when it sees ``taken``, the APB
+side drops ``taken`` when it sees ``offer`` low, and the core reloads ``held``
+and raises ``offer`` again when it sees ``taken`` low. Only ``offer`` and
+``taken`` are synchronized. ``held`` must not change from two ``clk`` edges
+before a capture until that capture. The core reloads it three ``clk`` edges
+after the ``pclk`` edge that cleared ``taken``, and the next capture comes one
+``pclk`` period after that edge at the earliest, so the rule needs at least
+five ``clk`` edges in a ``pclk`` period. There are 9 or 10 in ``func``, and
+the crossing model checks the rule at 5 (model/README.rst).
+
+In release 1.1 the offer takes no core reset, so the round trip runs on
+through a core reset and the bundle in flight is captured whole. The APB
+reset clears ``taken``, which starts the handshake after power-up. In release
+1.0 the core reset cleared ``offer``. When that happened while the APB side
+still saw ``offer`` high, ``held`` was reloaded at the next ``clk`` edge and
+could be captured within one ``clk`` period, so ``STATUS`` could show a mix of
+two bundles until the next capture (review case C6). The ECO that made the
+change is described in section Release 1.1.
+
 A command written while the previous one is unfinished, or before fresh
 status has crossed, is refused with ``apb_pslverr``. After either reset the
 APB side waits for one fresh status bundle, then gives the next command the
@@ -377,8 +399,9 @@ reset:
      - 64
 
 Holding the pin until the APB side has seen the reset means that the
-crossing's flops on both sides hold their reset values before the core runs
-again, whatever the phase of the two clocks. The requirement is therefore 24
+command crossing's flops on both sides hold their reset values before the
+core runs again, whatever the phase of the two clocks. The status handshake
+takes no core reset from release 1.1 on. The requirement is therefore 24
 ``clk`` cycles plus 4 ``pclk`` periods. We
 state it as at least 64 ``clk`` cycles and at least 4 ``pclk`` periods, which
 covers both modes. In ``func`` the sum is 64 ns. In ``shift``, with both
@@ -718,6 +741,36 @@ The partition's core is sized from its placed cell and tap area (section
 Partition), and the top is four partition widths, three channels and two
 margins wide, and half as high. A later RTL change needs a reason from a
 report, a review finding or a failing test, and is made as an ECO.
+
+Release 1.1
+-----------
+
+Release 1.1 fixes review case C6 by an ECO on the routed 1.0 top. The 1.0 RTL,
+scripts and databases stay as they are, and ``make`` still rebuilds them.
+
+* The changes are patches in ``eco/``, applied by make to a copy of ``rtl/``,
+  ``tb/`` and ``model/``. ``c6_rtl.patch`` takes the core reset off the status
+  offer (section Command crossing) and removes the ``core_reset`` port of
+  ``status_crossing``, which then has no use. ``c6_check.patch`` adds the
+  assertion ``held_settled`` of the two-edge rule, which synthesis drops.
+  ``c6_tb.patch`` and ``c6_model.patch`` change the bench and the crossing
+  model to test it.
+* In the 1.0 netlist the offer flop's D comes from an AND2 of the taken
+  synchronizer's inverted output and the inverted core reset. The ECO stage
+  (``flow/top/eco_c6.tcl``) reconnects D to the synchronizer's output on
+  ``build/top/final.odb``, removes the AND2, and reroutes only the two nets that
+  gain or lose a pin. No cell is added or moved, the clock tree, pins and
+  outline stay, and the six freed sites take filler. Then the 1.0 finishing
+  runs (supply-via step, fill, netlist, parasitics, GDS).
+* The patched copy is synthesized again, and the ECO netlist is proved equal
+  to it and to the patched RTL.
+* The new direct path from the synchronizer to the offer flop loses the AND2's
+  delay. Its hold slack at FF falls from 34.5 to 23.5 ps in the flow's own
+  timing, above the top's worst path (+12.5 ps), so no delay cell is needed.
+
+``signoff/atu_top_eco.toml`` signs off the ECO with the top's limits, a
+``[frozen]`` table against the 1.0 top and the ECO's own targets. The
+partition and its views are unchanged.
 
 Verification
 ------------

@@ -1,6 +1,24 @@
+--- a/rtl/atu_top.sv
++++ b/rtl/atu_top.sv
+@@ -646,7 +646,6 @@
+     .WIDTH (STATUS_WIDTH)
+   ) u_status_crossing (
+     .clk               (clk),
+-    .core_reset        (core_reset),
+     .status_live       (status_live),
+     .core_reset_flag   (core_reset_flag),
+     .log_nonempty      (log_nonempty),
 --- a/rtl/status_crossing.sv
 +++ b/rtl/status_crossing.sv
-@@ -32,12 +32,11 @@
+@@ -4,7 +4,6 @@
+ ) (
+   // CORE SIDE
+   input  logic             clk,
+-  input  logic             core_reset,
+   input  logic [WIDTH-1:0] status_live,
+   input  logic             core_reset_flag,
+   input  logic             log_nonempty,
+@@ -32,12 +31,11 @@
      .q   (taken_seen)
    );
  

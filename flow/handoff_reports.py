@@ -1,13 +1,13 @@
 #!/usr/bin/env python3
+import argparse
 import json
 import shutil
-import sys
 from pathlib import Path
-
-LEVELS = {"atu_lookup": "lookup", "atu_top": "top"}
 
 
 def rules_lines(path):
+    if not path.exists():
+        raise SystemExit(f"FAIL {path}: missing, run the manufacturability rules first")
     lines = [line for line in path.read_text().splitlines() if line.startswith(("rule ", "PASS", "FAIL", "VIOLATION"))]
     if not any(line.startswith("rule ") for line in lines):
         raise SystemExit(f"FAIL {path}: no rule lines")
@@ -25,23 +25,30 @@ def check_lines(report, name):
 
 
 def main():
-    build, handoff = Path(sys.argv[1]), Path(sys.argv[2])
-    for level, folder in LEVELS.items():
-        report_path = build / "signoff" / level / "report.json"
+    parser = argparse.ArgumentParser()
+    parser.add_argument("handoff", type=Path)
+    parser.add_argument("--level", nargs=3, action="append", required=True,
+                        metavar=("NAME", "SIGNOFF_FOLDER", "RULES_LOG"))
+    args = parser.parse_args()
+
+    for level, signoff_folder, rules_log in args.level:
+        signoff_folder, rules_log = Path(signoff_folder), Path(rules_log)
+        report_path = signoff_folder / "report.json"
         if not report_path.exists():
-            raise SystemExit(f"FAIL {report_path}: missing, run the sign-off of {level} first")
+            raise SystemExit(f"FAIL {report_path}: missing, run the sign-off {signoff_folder.name} first")
         report = json.loads(report_path.read_text())
-        lines = [f"{level}: sign-off verdict {report['verdict']}", "", "manufacturability rules (flow/check_rules.tcl):"]
-        lines += ["  " + line for line in rules_lines(build / folder / "rules.log")]
+        lines = [f"{level}: sign-off {report['name']}, verdict {report['verdict']}", "",
+                 f"manufacturability rules (flow/check_rules.tcl, {rules_log}):"]
+        lines += ["  " + line for line in rules_lines(rules_log)]
         lines += [""] + check_lines(report, "drc") + [""] + check_lines(report, "lvs")
-        target = handoff / level
+        target = args.handoff / level
         target.mkdir(parents=True, exist_ok=True)
         (target / "rule_checks.txt").write_text("\n".join(lines) + "\n")
-        markers = build / "signoff" / level / "drc" / "violations.txt"
+        markers = signoff_folder / "drc" / "violations.txt"
         if not markers.exists():
             raise SystemExit(f"FAIL {markers}: missing")
         shutil.copy(markers, target / "drc_markers.txt")
-        print(f"{level}: rule_checks.txt and drc_markers.txt written, verdict {report['verdict']}")
+        print(f"{level}: rule_checks.txt and drc_markers.txt written from {report_path}, verdict {report['verdict']}")
 
 
 if __name__ == "__main__":

@@ -63,16 +63,18 @@ clock-tree: $(OWN_LOOKUP_VIEWS) $(OWN_TOP_VIEWS) flow/signoff/flat_design.tcl fl
 # The top's view of each corner and the flat routed netlists, under one bare SDC, port group by
 # port group. The bad case holds the fast view against the slow flat design, which must fail.
 MODEL_DIR := $(OWN_BUILD)/model
+MODEL_VIEWS ?= $(BUILD)/top
+MODEL_LIBS = $(foreach corner,SS TT FF,$(MODEL_VIEWS)/atu_top_$(corner).lib)
 MODEL_ENV = COMPARE_SDC=constraints/atu_top_model_compare.sdc COMPARE_REPORTS=$(MODEL_DIR) $(FLAT_ENV)
 
 .PHONY: model-compare model-compare-bad
 model-compare model-compare-bad: THREADS = $(OWN_THREADS)
 
-model-compare: $(OWN_LOOKUP_VIEWS) $(OWN_TOP_VIEWS) top-views flow/signoff/flat_design.tcl \
+model-compare: $(OWN_LOOKUP_VIEWS) $(OWN_TOP_VIEWS) $(MODEL_LIBS) flow/signoff/flat_design.tcl \
 		flow/signoff/model_compare.tcl flow/signoff/model_compare.py constraints/atu_top_model_compare.sdc
 	@mkdir -p $(MODEL_DIR)
 	@status=0; for corner in SS TT FF; do for view in flat model; do \
-		COMPARE_CORNER=$$corner COMPARE_VIEW=$$view COMPARE_LIB=$(TOP_BUILD)/atu_top_$$corner.lib $(MODEL_ENV) \
+		COMPARE_CORNER=$$corner COMPARE_VIEW=$$view COMPARE_LIB=$(MODEL_VIEWS)/atu_top_$$corner.lib $(MODEL_ENV) \
 			$(PNR) flow/signoff/model_compare.tcl > $(MODEL_DIR)/$${view}_$$corner.log 2>&1 \
 			|| { echo "FAIL $(MODEL_DIR)/$${view}_$$corner.log"; status=1; }; \
 	done; done; exit $$status

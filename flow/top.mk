@@ -68,9 +68,16 @@ $(TOP_BUILD)/place.png: $(TOP_BUILD)/place.def flow/top/picture.tcl
 		PICTURE_DEF=$< PICTURE_PNG=$@ openroad -no_init -no_splash -exit flow/top/picture.tcl \
 		> $(TOP_BUILD)/picture.log 2>&1 || { tail -30 $(TOP_BUILD)/picture.log; exit 1; }
 
-top-check: $(TOP_BUILD)/place.odb
-	CHECK_DB=$(TOP_BUILD)/place.odb $(PNR) flow/check_top_floorplan.tcl > $(TOP_BUILD)/check_floorplan.log 2>&1; \
-		status=$$?; grep -E '^(FAIL|M7|check_)' $(TOP_BUILD)/check_floorplan.log; \
-		CHECK_DB=$(TOP_BUILD)/place.odb CHECK_GUIDES=$(TOP_BUILD)/place.guide $(PNR) flow/check_gaps.tcl \
-		> $(TOP_BUILD)/check_gaps.log 2>&1 || status=1; \
-		grep -E '^(FAIL|north|south|check_)' $(TOP_BUILD)/check_gaps.log; exit $$status
+# The placed database and its global route, unless a later database is given with the guides
+# that its wires were routed from.
+TOP_CHECK_DB ?= $(TOP_BUILD)/place.odb
+TOP_CHECK_GUIDES ?= $(TOP_BUILD)/place.guide
+TOP_CHECK_LOGS ?= $(TOP_BUILD)
+
+top-check: $(TOP_CHECK_DB) $(TOP_CHECK_GUIDES)
+	@mkdir -p $(TOP_CHECK_LOGS)
+	CHECK_DB=$(TOP_CHECK_DB) $(PNR) flow/check_top_floorplan.tcl > $(TOP_CHECK_LOGS)/check_floorplan.log 2>&1; \
+		status=$$?; grep -E '^(FAIL|M7|check_)' $(TOP_CHECK_LOGS)/check_floorplan.log; \
+		CHECK_DB=$(TOP_CHECK_DB) CHECK_GUIDES=$(TOP_CHECK_GUIDES) $(PNR) flow/check_gaps.tcl \
+		> $(TOP_CHECK_LOGS)/check_gaps.log 2>&1 || status=1; \
+		grep -E '^(FAIL|north|south|check_)' $(TOP_CHECK_LOGS)/check_gaps.log; exit $$status
