@@ -8,6 +8,14 @@ can time or check a partition alone. ``make handoff`` builds every view from
 the committed files into ``build/handoff/``. The figures below come from the
 runs named in ``runs/README.rst``.
 
+Release 1.1 changes only the top's logic, by an ECO on the routed 1.0 top that
+removes one gate (review case C6). Its ports, pins, pin order, outline, clock
+tree and placement are those of 1.0, and so are the LEF pins and the
+partition's views. The top's Liberty, netlist, SPEF, SDC and GDS are rebuilt
+from the ECO top, and ``build/handoff/RELEASE`` names the release and its
+commit. A chip that integrated 1.0 takes 1.1 without a change to its
+floorplan or pins.
+
 Views
 -----
 
@@ -95,7 +103,9 @@ pin:
      - 3.9 ps
 
 ``clk`` must stay faster than ``pclk`` in functional mode, because the command
-crossing relies on at least one ``clk`` edge between two ``pclk`` edges.
+crossing relies on at least one ``clk`` edge between two ``pclk`` edges, and
+the status crossing keeps its two-edge rule only with at least five ``clk``
+edges in a ``pclk`` period. ``func`` has 9 or 10.
 
 Both resets are asynchronous inputs, synchronized inside, and either may be
 asserted alone, in any order or together. ``rst_n`` must stay low for at least
@@ -103,8 +113,10 @@ asserted alone, in any order or together. ``rst_n`` must stay low for at least
 periods, and both clocks must run while a reset is low. At power-up both are
 held low together. After ``rst_n`` rises the core clears its table and the
 ports open within 600 ``clk`` cycles. After either reset APB commands are
-refused until fresh core status has crossed. The interface specification
-(section Clocks and resets) gives the effects in full.
+refused until fresh core status has crossed. After power-up ``STATUS`` is
+undefined until the second status bundle after the APB reset has crossed,
+while ``STATUS.ready`` reads 0. The interface specification (sections Clocks
+and resets, and Commands) gives the effects in full.
 
 Power
 -----
