@@ -28,3 +28,20 @@ atu_top,setup_slack_ns,0.063012
 atu_top,synth_cells,14147
 atu_top,timed_endpoints,20434
 atu_top,wire_length_um,297698
+atu_top_eco,bench_latency_cycles,15
+atu_top_eco,bench_lookup_rate_pct,100
+atu_top_eco,bench_update_cycles,1202
+atu_top_eco,bench_update_lookup_rate_pct,51
+atu_top_eco,cell_area_um2,3024.94
+atu_top_eco,core_area_um2,149984
+atu_top_eco,die_area_um2,151770
+atu_top_eco,excepted_endpoints,1296
+atu_top_eco,exceptions,18
+atu_top_eco,hold_slack_ns,0.012477
+atu_top_eco,max_delays_ns,11
+atu_top_eco,period_ns,1
+atu_top_eco,power_mw,161.814
+atu_top_eco,setup_slack_ns,0.06301
+atu_top_eco,synth_cells,14090
+atu_top_eco,timed_endpoints,20434
+atu_top_eco,wire_length_um,297695
