@@ -166,6 +166,17 @@ runs that decided something are in this folder, named by date and subject.
      - 0 (four draws)
      - 3,025
 
+   * - ``signoff run`` of the 1.1 top (ECO)
+     - 9d5dced
+     - top 1.1
+     - sign-off, SIGNOFF PASS
+     - +63.0
+     - 0
+     - +12.5
+     - 0
+     - 0 (four draws)
+     - 3,025
+
 Records
 -------
 
@@ -189,3 +200,5 @@ Records
   reset sweeps
 - ``2026-12-23-release.rst``: the final sign-off from a clean checkout and
   the release runs
+- ``2026-12-23-release-1.1.rst``: the C6 test on both releases, the review of
+  the fix, the ECO stage, the sign-off of the 1.1 top and its own checks
