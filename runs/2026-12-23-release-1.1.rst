@@ -262,6 +262,11 @@ working build of the same layouts gave ``SIGNOFF PASS atu_top_eco: 32 passed;
 not applicable: antenna, faults``, its ``record`` check holding 17 figures to
 ``runs/signoff.csv``.
 
+CI (``.ci/run``) passed on a fresh clone of commit a42016c, whose files
+differ from the landing commit only in documents, with an empty environment,
+in 14 min 52 s. It now also runs the bench, coverage and mutant checks and
+the early sign-off of the 1.1 top, and the C6 bad case.
+
 Not checked
 -----------
 
