@@ -9,10 +9,11 @@ include tools/tools.mk
 FORCE:
 
 # A stage reruns only when the content of its inputs changes: each .sum holds their sha256
-# and the stage's settings, and is rewritten only when that text differs.
+# and the stage's settings, and is rewritten only when that text differs. STAGE_NOTE adds the
+# settings that a whole build takes from its caller, such as the speed grade's.
 define update_sum
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)$(if $(STAGE_NOTE), $(STAGE_NOTE))'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 include $(wildcard flow/*.mk)
@@ -23,17 +24,20 @@ include tools/xcheck.mk
 all: lookup-final lookup-abstract top-final
 
 # SIGN-OFF
-# Every level from the committed files to GDS, the 1.1 top included, the sign-off command on
-# each level (partition first, since the top's level check reads its report), then the
-# project's own checks and the hand-off.
+# Every level from the committed files to GDS, the 1.1 top and the 1.2 GHz grade included, the
+# sign-off command on each level (partition first, since the top's level check reads its
+# report), then the project's own checks and the hand-off.
 SIGNOFF_JOBS ?= 8
 
-signoff: lookup-final lookup-abstract top-final sram-power eco-final eco-synth
+signoff: lookup-final lookup-abstract top-final sram-power eco-final eco-synth fast-all
 	signoff run signoff/atu_lookup.toml -j $(SIGNOFF_JOBS)
 	signoff run signoff/atu_top.toml -j $(SIGNOFF_JOBS)
 	signoff run signoff/atu_top_eco.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/atu_lookup_fast.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/atu_top_fast.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) own-checks scan scan-final model-compare lookup-check lookup-rules top-check top-rules \
-		eco-checks eco-equiv eco-c6 eco-c6-bad eco-model-compare handoff
+		eco-checks eco-equiv eco-c6 eco-c6-bad eco-model-compare handoff \
+		fast-checks fast-equiv fast-handoff
 
 # SCAN SHIFT ON THE ROUTED NETLISTS
 # The same shift simulation as on the placed netlists, with the tree and repair buffers in.
@@ -123,14 +127,17 @@ ci-function: eco-src
 	signoff run signoff/atu_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/top_function
 	signoff run signoff/atu_top_eco.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/top_eco_function
 
-ci-flow: lookup-place lookup-check lookup-placed-check lookup-supply-vias-bad scan-lookup lookup-equiv top-equiv eco-c6-bad
+ci-flow: lookup-place lookup-check lookup-placed-check lookup-supply-vias-bad scan-lookup lookup-equiv top-equiv eco-c6-bad \
+	fast-lookup-check vt-share-bad
 
 lookup-placed-check: $(BUILD)/lookup/placed.odb
 	CHECK_DATABASE=$< CHECK_SDC=constraints/atu_lookup_func.sdc $(PNR) flow/check_placed.tcl \
 		> $(BUILD)/lookup/check_placed.log 2>&1; status=$$?; \
 		grep -E '^(PASS|FAIL|check_placed)' $(BUILD)/lookup/check_placed.log; exit $$status
 
-ci-early: lookup-place top-synth eco-synth
+ci-early: lookup-place top-synth eco-synth fast-lookup-place fast-top-synth
 	signoff run signoff/atu_lookup.toml --early $(BUILD)/lookup/placed.def --out $(CI_OUT)/lookup_early
 	signoff run signoff/atu_top.toml --early $(BUILD)/synth/atu_top/netlist.v --out $(CI_OUT)/top_early
 	signoff run signoff/atu_top_eco.toml --early $(BUILD)/eco/synth/netlist.v --out $(CI_OUT)/top_eco_early
+	signoff run signoff/atu_lookup_fast.toml --early $(FAST_LOOKUP_BUILD)/placed.def --out $(CI_OUT)/lookup_fast_early
+	signoff run signoff/atu_top_fast.toml --early $(BUILD)/synth/atu_top_fast/netlist.v --out $(CI_OUT)/top_fast_early

@@ -1,5 +1,18 @@
 # CLOCKS
-create_clock -name clk -period 1000 [get_ports clk]
+# The speed grade sets the core period and the spine and scan budgets in the environment, in ps.
+set core_period 1000
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+    set core_period $::env(CORE_PERIOD_PS)
+}
+set spine_budget 500
+if {[info exists ::env(SPINE_BUDGET_PS)]} {
+    set spine_budget $::env(SPINE_BUDGET_PS)
+}
+set scan_budget 500
+if {[info exists ::env(PARTITION_SCAN_BUDGET_PS)]} {
+    set scan_budget $::env(PARTITION_SCAN_BUDGET_PS)
+}
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
@@ -34,9 +47,15 @@ set_output_delay {*}$clk_edge -max 480 $fabric_outputs
 set_output_delay {*}$clk_edge -min 0 $fabric_outputs
 
 # update broadcast, search result, fault record and events, spine side
-set spine_inputs [get_ports {rst_n upd_* scan_in[*]} -filter "direction == input"]
-set spine_outputs [get_ports {upd_* flt_* evt_* scan_out[*]} -filter "direction == output"]
-set_input_delay {*}$clk_edge -max 500 $spine_inputs
+set spine_inputs [get_ports {rst_n upd_*} -filter "direction == input"]
+set spine_outputs [get_ports {upd_* flt_* evt_*} -filter "direction == output"]
+set_input_delay {*}$clk_edge -max $spine_budget $spine_inputs
 set_input_delay {*}$clk_edge -min 0 $spine_inputs
-set_output_delay {*}$clk_edge -max 500 $spine_outputs
+set_output_delay {*}$clk_edge -max $spine_budget $spine_outputs
 set_output_delay {*}$clk_edge -min 0 $spine_outputs
+
+# scan chain ends, spine side, whose top wires run to the scan pins on the east end of the spine
+set_input_delay {*}$clk_edge -max $scan_budget [get_ports {scan_in[*]}]
+set_input_delay {*}$clk_edge -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$clk_edge -max $scan_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$clk_edge -min 0 [get_ports {scan_out[*]}]

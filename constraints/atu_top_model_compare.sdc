@@ -1,7 +1,12 @@
 # CLOCKS
 # Port delays are zero against each clock port's edge, with no derate or uncertainty, so that the
 # routed netlist and the timing model are held to the same bare requirement.
-create_clock -name clk -period 1000 [get_ports clk]
+# The speed grade sets the core period in the environment, in ps.
+set core_period 1000
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+    set core_period $::env(CORE_PERIOD_PS)
+}
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_case_analysis 0 [get_ports scan_en]
 set_load 4 [all_outputs]

@@ -4,10 +4,10 @@ OWN_THREADS ?= 4
 
 # Each level is read from the last stage that it has reached. Until it is routed, its nets carry
 # the placement estimate.
-OWN_LOOKUP_DB ?= $(firstword $(wildcard $(addprefix $(BUILD)/lookup/,final.odb 6_eco.odb 5_route.odb)) \
-	$(BUILD)/lookup/placed.odb)
-OWN_TOP_DB ?= $(firstword $(wildcard $(addprefix $(BUILD)/top/,final.odb final.def eco.odb route.odb cts.odb)) \
-	$(BUILD)/top/place.odb)
+OWN_LOOKUP_DB ?= $(firstword $(wildcard $(addprefix $(LOOKUP_BUILD)/,final.odb 6_eco.odb 5_route.odb)) \
+	$(LOOKUP_BUILD)/placed.odb)
+OWN_TOP_DB ?= $(firstword $(wildcard $(addprefix $(TOP_BUILD)/,final.odb final.def eco.odb route.odb cts.odb)) \
+	$(TOP_BUILD)/place.odb)
 
 .PHONY: own-checks own-views flat-timing clock-tree
 own-checks: flat-timing clock-tree xcheck
@@ -29,7 +29,7 @@ $(OWN_LOOKUP_VIEWS) &: $(OWN_LOOKUP_DB) flow/signoff/level_views.tcl
 
 $(OWN_TOP_VIEWS) &: $(OWN_TOP_DB) flow/signoff/level_views.tcl
 	@mkdir -p $(OWN_BUILD)/top
-	VIEWS_DATABASE=$< VIEWS_LEF=$(BUILD)/top/atu_lookup.lef \
+	VIEWS_DATABASE=$< VIEWS_LEF=$(TOP_BUILD)/atu_lookup.lef \
 		VIEWS_NETLIST=$(OWN_BUILD)/top/atu_top.v VIEWS_SPEF=$(OWN_BUILD)/top/atu_top.spef \
 		$(PNR) flow/signoff/level_views.tcl > $(OWN_BUILD)/top/views.log 2>&1 \
 		|| { tail -30 $(OWN_BUILD)/top/views.log; exit 1; }

@@ -17,7 +17,14 @@ define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 # One track wide, on the middle free track of each group of four, so the reserved M7 tracks stay empty.
-add_pdn_stripe -grid top -layer M7 -width 0.032 -spacing 2.528 -pitch 5.12 -offset 0.128 -snap_to_grid
+# The 1.2 GHz grade draws 1.2 times the current and halves the pitch (TOP_M7_PITCH); a pitch
+# of 40 tracks keeps both rails on that track.
+set m7_pitch 5.12
+if {[info exists ::env(TOP_M7_PITCH)]} {
+  set m7_pitch $::env(TOP_M7_PITCH)
+}
+set m7_spacing [format %.3f [expr {$m7_pitch / 2.0 - 0.032}]]
+add_pdn_stripe -grid top -layer M7 -width 0.032 -spacing $m7_spacing -pitch $m7_pitch -offset 0.128 -snap_to_grid
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
