@@ -7,7 +7,9 @@ first plan, and C1 to C5 from a later reading of the fixed plan. C6 was found
 while the reset runs were extended to every cycle of the clock crossings, after
 the RTL freeze, and is fixed in release 1.1. C7 to C10 come from an independent
 reading of the 1.1 fix against the specification and from
-the crossing model.
+the crossing model. C11 to C19 come from an independent reading of the plan of
+the 1.2 GHz grade (plan, section Speed grade 1.2 GHz) against the requirements,
+with its budgets recomputed, before the grade's layouts were signed off.
 
 .. list-table::
    :header-rows: 1
@@ -241,3 +243,83 @@ the crossing model.
      - low
      - ``eco/c6_rtl.patch`` removes the port and its connection.
      - Sign-off's design and structure checks on the 1.1 top.
+   * - C11
+     - The grade's top is laid out with 200 ps scan port budgets in ``func``,
+       but its sign-off configuration passed only the period, so sign-off
+       read the 1.0 budgets (350 and 400 ps), where the 1.1 paths miss by
+       62.7 and 124.4 ps at 0.833 ns. Its port entry for every other pin
+       also asked for 350 and 400 ps.
+     - high
+     - ``signoff/atu_top_fast.toml`` passes both scan budgets as mode
+       variables and lists ``scan_*`` in ``func`` at 200 ps ahead of the
+       entry for every other pin.
+     - Sign-off of ``atu_top_fast`` (slack and sdc checks).
+   * - C12
+     - The core reset minimum of 64 ``clk`` cycles and 4 ``pclk`` periods
+       is 53.3 ns at 0.833 ns, short of the 24 cycles plus 4 periods (60.0
+       ns) that the plan derives.
+     - medium
+     - The grade's minimum is 73 ``clk`` cycles and 4 ``pclk`` periods
+       (plan and Interface). The bench is not changed with the grade and
+       still holds ``rst_n`` for 64 cycles, 53.3 ns at the grade's period.
+     - The grade's benches at 0.833 ns pass all six top runs with the
+       shorter pulse; no run holds the pin at exactly 73 cycles (listed in
+       ``tb/README.rst``).
+   * - C13
+     - The partition's scan ports sat in the 420 ps spine group. A chain
+       tail could then reach the partition pin 383 ps after the edge, and
+       with the top's 250 ps of scan wire the die pin at 633 ps, past the
+       603 ps that 200 ps outside leaves.
+     - medium
+     - The partition's scan ports take their own budget of 500 ps each way,
+       derived from the routed scan wire (plan, Partition port budgets).
+     - Sign-off of ``atu_lookup_fast``; flat timing of the grade, scan
+       classes of ``flow/signoff/path_classes.tcl``.
+   * - C14
+     - The plan's figure for the placed trial at 200 ps (-25 ps) did not
+       follow from the misses at 350 and 400 ps, and was accepted on the
+       hope that later stages recover it.
+     - medium
+     - The -24.9 ps was a counter carry, not a scan port, which met by
+       +26.9 ps at placement; the plan now gives both figures and the
+       routed ones.
+     - Placed and routed trials of the grade (run record of the grade).
+   * - C15
+     - The partition keeps its outline at 52% utilization, which leaves
+       almost no area for a partition synthesized for a shorter period.
+     - medium
+     - The floorplan check holds 52% to 2 points either way; the plan gives
+       the limit of about 2% cell-area growth.
+     - ``make fast-floorplan``: the grade's placed partition reads 51.9%
+       (2,305 um2 of cells and taps against 2,321 at 1.0 GHz).
+   * - C16
+     - The spine split gave the top "about 620 ps", while with a 420 ps
+       budget at the partition pin the top has 420 ps less uncertainty.
+     - low
+     - Corrected to 390 ps against 285 and 360 ps used.
+     - Flat timing of the grade: spine classes of
+       ``flow/signoff/path_classes.tcl``.
+   * - C17
+     - The update-time table counts the status bundle and the APB read in
+       ``clk`` cycles of 1.0 ns. At 0.833 ns the bound is 1,274 cycles.
+     - low
+     - The grade's table in the plan gives 1,274 cycles, within 2,500.
+     - The grade's top bench: ``FIGURE update_cycles`` 1,203.
+   * - C18
+     - The plan said flops and clock buffers stay LVT and that the top's
+       repair may use SLVT, while the 1.0 flops are RVT and the grade's
+       synthesis list held only LVT and RVT.
+     - low
+     - The plan gives the measured mix of 1.0 and the rule of each level:
+       synthesis from LVT and RVT, SLVT only in the top's repair.
+     - SLVT share of each final layout (``check_vt_share.py``) and over the
+       unit, in the run record of the grade.
+   * - C19
+     - Several statements still gave 1.0 GHz figures: ``clk`` edges in a
+       ``pclk`` period (12 or 13 at 0.833 ns), the interface's clock row,
+       the crossing bound in ``shift`` and the ``pclk`` chains' budget.
+     - low
+     - The plan's grade section gives each figure at 0.833 ns, and the
+       Interface document the grade's clock and reset.
+     - None beyond the documents; the figures were recomputed in the
+       review.

@@ -19,7 +19,8 @@ Clocks and resets
      - Description
    * - ``clk``
      - in
-     - Core clock, 1.0 ns in ``func``, 10 ns in ``shift``
+     - Core clock, 1.0 ns in ``func`` (0.833 ns in the 1.2 GHz grade), 10 ns
+       in ``shift``
    * - ``pclk``
      - in
      - APB clock, 10 ns, asynchronous to ``clk``
@@ -41,7 +42,8 @@ while a reset pin is low.
      - Minimum low time
      - What it does alone
    * - ``rst_n``
-     - 64 ``clk`` cycles and 4 ``pclk`` periods
+     - 64 ``clk`` cycles and 4 ``pclk`` periods; in the 1.2 GHz grade 73
+       ``clk`` cycles and 4 ``pclk`` periods
      - Closes every ``port<N>_req_ready`` within 8 ``clk`` cycles, answers
        every request accepted before that, then resets the core logic. An
        update in progress is abandoned and the table is cleared. The APB side

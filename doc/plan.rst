@@ -405,7 +405,8 @@ takes no core reset from release 1.1 on. The requirement is therefore 24
 ``clk`` cycles plus 4 ``pclk`` periods. We
 state it as at least 64 ``clk`` cycles and at least 4 ``pclk`` periods, which
 covers both modes. In ``func`` the sum is 64 ns. In ``shift``, with both
-clocks at 10 ns, 64 ``clk`` cycles exceed 24 cycles plus 4 periods.
+clocks at 10 ns, 64 ``clk`` cycles exceed 24 cycles plus 4 periods. The 1.2
+GHz grade needs 73 ``clk`` cycles (section Speed grade 1.2 GHz).
 
 APB reset
 ~~~~~~~~~
@@ -771,6 +772,238 @@ scripts and databases stay as they are, and ``make`` still rebuilds them.
 ``signoff/atu_top_eco.toml`` signs off the ECO with the top's limits, a
 ``[frozen]`` table against the 1.0 top and the ECO's own targets. The
 partition and its views are unchanged.
+
+Speed grade 1.2 GHz
+-------------------
+
+The 1.2 GHz grade is the 1.1 unit (``rtl/`` with ``eco/c6_rtl.patch``) with
+``clk`` at 0.833 ns, built as two more levels, ``atu_lookup_fast`` and
+``atu_top_fast``, beside the released ones. It drops into the place of the 1.0
+top in the chiplet, so it keeps the outlines, ports, pins and pin order of
+1.0, and the bump array. The RTL is not changed. Every other target stands:
+``pclk`` and ``shift`` at 10 ns, the same uncertainty, derates and corners,
+the die-edge budgets of 350 and 400 ps, 5 ns on APB and ``irq_fault``,
+latency, rates and update time in clocks, skew 100 ps, insertion 600 ps, SLVT
+35%, utilization, channels, static drop 1.5% a level and the three rules.
+
+The same scripts build the grade. The period and the budgets below reach the
+constraints through the environment (``CORE_PERIOD_PS``, ``SPINE_BUDGET_PS``,
+``PARTITION_SCAN_BUDGET_PS``, ``SCAN_INPUT_BUDGET_PS``,
+``SCAN_OUTPUT_BUDGET_PS``), whose absence gives the 1.0 values.
+``flow/fast.mk`` holds the grade's figures and runs the stages into
+``build/lookup_fast`` and ``build/top_fast``, and the grade's sign-off
+configurations give the same figures as mode variables. The released levels
+are rebuilt unchanged.
+
+Figures that follow the period
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Everything counted in ``clk`` cycles holds as it is: latency 15, the ports
+open 537 cycles after the core reset, ``req_ready`` closes within 8. What is
+counted in ``pclk`` time takes more ``clk`` cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.0 GHz
+     - 1.2 GHz
+   * - ``clk`` edges in a ``pclk`` period (status crossing needs 5, command
+       crossing 1)
+     - 9 or 10
+     - 12 or 13
+   * - Core reset minimum, 24 ``clk`` cycles plus 4 ``pclk`` periods
+     - 64 ``clk`` cycles (64 ns)
+     - 73 ``clk`` cycles (60.0 ns, 72.02 cycles)
+   * - Longest update, APB write to the status read that shows it done
+       (section Slot schedule, with the status bundle at 13 ``pclk``
+       periods and the read at 3)
+     - 1,242 cycles
+     - 1,274 cycles
+   * - Crossing and ``rst_n`` bound in ``func``
+     - 1,000 ps
+     - 833 ps
+
+The crossing bounds in ``shift`` stay at 1,000 ps, looser than in ``func``
+and far inside the 10 ns shift period. The Interface document gives the core
+reset minimum of each grade.
+
+Budgets from the 1.1 paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst path of each class in flat timing of the 1.1 unit (``func``, SS,
+extracted, ``flow/signoff/path_classes.tcl`` on the layouts of release 1.1)
+shows where 167 ps less period lands. The 1.0 top has the same paths, since
+the ECO changed one gate on a crossing. Uncertainty and port budgets are
+absolute, and the crossing bound is one period, so every slack falls by 167
+ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Worst path at 1.0 GHz
+     - Slack (ps)
+     - Same path at 0.833 ns
+     - Plan
+   * - Partition internal
+     - level 6 data stage to bound register
+     - +170.1
+     - +3.1
+     - resynthesize the partition at 0.833 ns
+   * - SRAM level address
+     - level 7 read data to the level 8 macro's address
+     - +175.1
+     - +8.1
+     - as above; macro placement unchanged
+   * - Fabric input into a partition
+     - ``port2_req_addr[24]`` to the ingress register
+     - +258.1
+     - +91.1
+     - none
+   * - Partition to fabric output
+     - ``rsp_fault`` register to ``port4_rsp_fault``
+     - +230.4
+     - +63.4
+     - none
+   * - Top into partition (update broadcast)
+     - broadcast stage 2 to ``u_lookup0`` ingress
+     - +445.0
+     - +278.0
+     - none
+   * - Partition out to top (spine)
+     - ``u_lookup7`` fault record to the fault log
+     - +340.1
+     - +173.1
+     - none
+   * - Top internal
+     - lookup counter carry, ``u_port_counters``
+     - +54.8
+     - -112.2
+     - resynthesize the top at 0.833 ns
+   * - Crossings, both directions
+     - held fields into the other domain
+     - +778.5, +769.9
+     - +611.5, +602.9
+     - bound stays one ``clk`` period
+   * - Scan inputs in ``func``
+     - ``scan_in`` to a ``u_lookup0`` chain head
+     - +104.3
+     - -62.7
+     - new budget, below
+   * - Scan outputs in ``func``
+     - ``u_lookup1`` chain tail to ``scan_out[19]``
+     - +42.6
+     - -124.4
+     - new budget, below
+
+Only the top's counters and the scan ports fail outright. The partition's
+internal paths and its SRAM address path keep a few picoseconds, which the
+flow's repair does not hold through routing, so both levels are synthesized
+again against 0.833 ns with the same cell set (LVT and RVT), and the
+synthesis picks faster cells only where paths need them.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The die-edge budgets stay as at 1.0 GHz, since the top's own are absolute: 430
+ps in (350 plus 80) and 480 ps out (400 plus 80). At 1.0 GHz the worst spine
+paths split as follows: from a broadcast register to a partition pin the top
+used 285 ps, and from the pin to the ingress register the partition used 160
+ps, 97 of them hold buffers. From a partition register to its pin the
+partition used 180 ps, and the top 360 ps from there to the fault log. The
+spine budget is 420 ps each way, half the period rounded up. Each side then
+has its share less the 30 ps of uncertainty: the partition 383 ps (160 and 180
+used at 1.0 GHz) and the top 390 ps (285 and 360 used).
+
+The scan chain ends take their own budget, derived from the top's scan wires
+below. A chain tail leaves through two buffers and reaches the partition pin
+226 ps after its clock, and the top's wire from the pin to the scan port took
+250 ps in the routed trial of the grade (``u_lookup0`` to ``scan_out[9]``).
+With 200 ps outside the unit the port must be reached 603 ps after the mean
+edge, so the tail is held to 300 ps (603 - 250 - 53 of margin) by an output
+budget of 500 ps, and the chain head likewise by an input budget of 500 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Direction
+     - Budget at 0.833 ns (ps)
+   * - ``req_valid``, ``req_addr``, ``req_write``
+     - in
+     - 430
+   * - ``req_ready``, ``rsp_*``
+     - out
+     - 480
+   * - ``upd_*``, ``rst_n``
+     - in
+     - 420
+   * - ``upd_rank``, ``upd_found``, ``upd_rank_valid``, ``flt_*``, ``evt_*``
+     - out
+     - 420
+   * - ``scan_in``
+     - in
+     - 500
+   * - ``scan_out``
+     - out
+     - 500
+
+Scan ports in ``func``
+~~~~~~~~~~~~~~~~~~~~~~
+
+The requirements set 350 and 400 ps for the port requests and responses and
+give scan only its 100 MHz shift (section Clocks and modes of the hand-off
+sheet). The 1.0 top gave its scan ports the fabric budgets in ``func`` as
+well, so that the chain ends stay timed with ``scan_en`` low. They carry no
+data in ``func``. The scan pins are frozen on the east end of the spine, and
+the chains of partitions 0 and 4 run about 450 um across the die to them. At
+0.833 ns a chain tail reaches its partition pin about 250 ps after the mean
+clock edge, so with 30 ps of uncertainty and a 400 ps budget only 150 ps
+remain for 450 um of buffered wire. The placed trial of the grade with the
+1.0 budgets missed by 167 ps on the scan outputs and 114 ps on the scan
+inputs.
+
+The grade therefore times the scan ports in ``func`` with 200 ps outside the
+unit each way, against ``clk`` and, for chains 142 and 143 with the top's
+``pclk`` flops, against ``pclk``. They stay constrained in both modes, and
+``shift`` keeps its budgets. The same placement flow with 200 ps met the
+scan ports by +26.9 ps at placement (``scan_out[8]``), where the worst path
+was then a counter carry at -24.9 ps, and the routed trial met them by +86.8
+and +123.2 ps in flat timing.
+
+Clock tree, cells and hold
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree keeps its structure and budgets (250 ps in a partition, 300 ps for
+the top trunk, 50 ps left). At 1.0 GHz it measured 419.8 ps insertion and 53.7
+ps skew at SS across the hierarchy. The limits are absolute, so the same tree
+serves, and its skew is now 6.4% of the period instead of 5.4%.
+
+Synthesis maps both levels from LVT and RVT cells, and picks LVT only where a
+path needs it. At 1.0 GHz the routed partition had 4.5% LVT and no SLVT, and
+the routed top 3.8% LVT and 1.1% SLVT, which the top's timing repair may use;
+the partition's repair may not. Flops are RVT at both levels. The grade keeps
+these rules, so SLVT stays far under the 35% share at each level and over the
+unit. The partition stays at 52% utilization (the floorplan check allows 2
+points either way) in the same outline, so its cell area may not grow by more
+than about 2%. Faster cells would take area only where they are upsized.
+
+Faster cells shorten hold paths too. Hold at FF was +15.1 ps in flat timing at
+1.0 GHz, and a block's hold reads 4 to 6 ps worse in flat timing than alone.
+The flow's hold margin of 10 ps at both levels stays, and flat timing of the
+grade is checked at FF in both modes.
+
+Power grid
+~~~~~~~~~~
+
+The SRAMs keep the plan's energy per access (1.0 pJ an edge for a 256-word
+macro, 0.5 pJ for a smaller one), so at 1.2 GHz they draw 2.4 and 1.2 mW,
+and the logic's switching power grows by the same factor. The top's drop of
+1.48% at 1.0 GHz would reach about 1.78%, over its 1.5% share, while the
+partition's 0.48% would reach about 0.58%. The top grid is therefore
+strengthened where the drop is taken (see the run record of the grade), with
+the bump array unchanged, so that the chiplet's bump map stays as it is.
 
 Verification
 ------------
