@@ -88,3 +88,38 @@ $(EQUIV_ECO_DIR)/verdict.txt: $(EQUIV_ECO_DIR)/inputs.sum
 		--findings $(@D)/in/reference.findings -o $(@D)/in/reference.v $(ECO_RTL) \
 		> $(@D)/reference.log 2>&1 || { tail -20 $(@D)/reference.log; exit 1; }
 	$(call equiv_prove,$(@D),atu_top,clk pclk,scan_en 0,$(EQUIV_LIBERTY))
+
+# ROUTED 1.2 GHZ GRADE
+# Each level's final database of the grade, chains held by scan_en, against the 1.1 RTL: the
+# partition's own files (no patch touches them) and the patched copy at the top.
+EQUIV_FAST_LOOKUP_DIR := $(EQUIV_BUILD)/atu_lookup_fast
+EQUIV_FAST_TOP_DIR := $(EQUIV_BUILD)/atu_top_fast
+
+.PHONY: fast-equiv
+fast-equiv: $(EQUIV_FAST_LOOKUP_DIR)/verdict.txt $(EQUIV_FAST_TOP_DIR)/verdict.txt
+
+$(EQUIV_FAST_LOOKUP_DIR)/inputs.sum: $(BUILD)/lookup_fast/final.odb $(wildcard rtl/*.sv) flow/equiv_netlist.tcl $(EQUIV_SOURCES) FORCE
+	$(call update_sum,macros=$(LOOKUP_MACROS) budget=$(EQUIV_BUDGET))
+
+$(EQUIV_FAST_LOOKUP_DIR)/verdict.txt: $(EQUIV_FAST_LOOKUP_DIR)/inputs.sum
+	@rm -f $@
+	@mkdir -p $(@D)/in
+	EQUIV_DATABASE=$(BUILD)/lookup_fast/final.odb EQUIV_NETLIST=$(@D)/in/netlist.v \
+		$(PNR) flow/equiv_netlist.tcl > $(@D)/netlist.log 2>&1 || { tail -20 $(@D)/netlist.log; exit 1; }
+	$(EQUIV_REFERENCE) --top atu_lookup $(addprefix --lib ,$(EQUIV_LOOKUP_LIBERTY)) --remove-port scan_out \
+		--findings $(@D)/in/reference.findings -o $(@D)/in/reference.v $(LOOKUP_RTL) \
+		> $(@D)/reference.log 2>&1 || { tail -20 $(@D)/reference.log; exit 1; }
+	$(call equiv_prove,$(@D),atu_lookup,clk,scan_en 0,$(EQUIV_LOOKUP_LIBERTY))
+
+$(EQUIV_FAST_TOP_DIR)/inputs.sum: $(BUILD)/top_fast/final.odb $(BUILD)/eco/src/applied flow/equiv_netlist.tcl $(EQUIV_SOURCES) FORCE
+	$(call update_sum,budget=$(EQUIV_BUDGET))
+
+$(EQUIV_FAST_TOP_DIR)/verdict.txt: $(EQUIV_FAST_TOP_DIR)/inputs.sum
+	@rm -f $@
+	@mkdir -p $(@D)/in
+	EQUIV_DATABASE=$(BUILD)/top_fast/final.odb EQUIV_NETLIST=$(@D)/in/netlist.v \
+		$(PNR) flow/equiv_netlist.tcl > $(@D)/netlist.log 2>&1 || { tail -20 $(@D)/netlist.log; exit 1; }
+	$(EQUIV_REFERENCE) --top atu_top $(addprefix --lib ,$(EQUIV_LIBERTY)) --blackbox atu_lookup --remove-port scan_out \
+		--findings $(@D)/in/reference.findings -o $(@D)/in/reference.v $(ECO_RTL) \
+		> $(@D)/reference.log 2>&1 || { tail -20 $(@D)/reference.log; exit 1; }
+	$(call equiv_prove,$(@D),atu_top,clk pclk,scan_en 0,$(EQUIV_LIBERTY))
