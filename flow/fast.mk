@@ -20,13 +20,15 @@ FAST_TOP_BUILD := $(BUILD)/top_fast
 FAST_LOOKUP_VARS = LOOKUP_BUILD=$(FAST_LOOKUP_BUILD) LOOKUP_SYNTH=$(BUILD)/synth/atu_lookup_fast \
 	LOOKUP_VT="$(FAST_LOOKUP_VT)" STAGE_NOTE="$(strip $(FAST_ENV))"
 FAST_TOP_VARS = $(FAST_LOOKUP_VARS) TOP_BUILD=$(FAST_TOP_BUILD) TOP_SYNTH=$(BUILD)/synth/atu_top_fast \
-	TOP_NETLIST=$(BUILD)/synth/atu_top_fast/netlist.v TOP_RTL="$(ECO_RTL)" TOP_VT="$(FAST_TOP_VT)"
+	TOP_NETLIST=$(BUILD)/synth/atu_top_fast/netlist.v TOP_RTL="$(ECO_RTL)" TOP_VT="$(FAST_TOP_VT)" \
+	TOP_PINS_DEF=$(BUILD)/top/final.def
 
 # Any stage of either level: make fast-lookup-place, fast-top-final and so on.
 fast-lookup-%:
 	$(FAST_ENV) $(MAKE) lookup-$* $(FAST_LOOKUP_VARS)
 
-fast-top-%: eco-src
+# The grade's top copies its pins from the 1.0 top, which is therefore built first.
+fast-top-%: eco-src top-final
 	$(FAST_ENV) $(MAKE) top-$* $(FAST_TOP_VARS)
 
 # PROJECT CHECKS

@@ -5,9 +5,13 @@ TOP_LAYOUT_SDC := constraints/atu_top_func.sdc
 TOP_LOOKUP_DB ?= $(LOOKUP_BUILD)/pdn.odb
 TOP_LOOKUP_LIB ?= $(wildcard $(LOOKUP_BUILD)/atu_lookup_SS.lib)
 
+# TOP_PINS_DEF names a laid-out top whose pins a drop-in build copies.
+TOP_PINS_DEF ?=
+
 TOP_STAGE_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TOP_RESULTS=$(TOP_BUILD) \
 	TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_LAYOUT_SDC) \
-	LOOKUP_LEF=$(TOP_BUILD)/atu_lookup.lef LOOKUP_LIB=$(TOP_LOOKUP_LIB)
+	LOOKUP_LEF=$(TOP_BUILD)/atu_lookup.lef LOOKUP_LIB=$(TOP_LOOKUP_LIB) \
+	$(if $(TOP_PINS_DEF),TOP_PINS_DEF=$(TOP_PINS_DEF))
 
 define top_stage
 	$(TOP_STAGE_ENV) $(PNR) $(1) > $(TOP_BUILD)/$(2).log 2>&1 \
@@ -31,7 +35,8 @@ $(TOP_BUILD)/atu_lookup.lef: $(TOP_BUILD)/abstract.sum
 top-floorplan: $(TOP_BUILD)/floorplan.odb
 top-pdn: $(TOP_BUILD)/pdn.odb
 
-$(TOP_BUILD)/floorplan.sum: $(TOP_NETLIST) $(TOP_BUILD)/atu_lookup.lef flow/top/floorplan.tcl flow/scan/swap.tcl FORCE
+$(TOP_BUILD)/floorplan.sum: $(TOP_NETLIST) $(TOP_BUILD)/atu_lookup.lef flow/top/floorplan.tcl flow/scan/swap.tcl \
+		$(TOP_PINS_DEF) FORCE
 	$(call update_sum)
 
 $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.sum

@@ -131,18 +131,49 @@ tapcell -distance 25 \
 
 # PINS
 # Each port sits over its partition, west to east, on the die edge that the partition's port pins face.
-for {set port 0} {$port < 8} {incr port} {
-  set x1 [lindex $columns [expr {$port % 4}]]
-  set x2 [expr {$x1 + $part_w}]
-  set edge [expr {$port < 4 ? "top" : "bottom"}]
-  set_io_pin_constraint -pin_names [get_ports port${port}_*] -region $edge:$x1-$x2
+# A build that must drop into the place of a laid-out top (TOP_PINS_DEF) copies that top's pins
+# shape for shape, since the pin placer follows the netlist and would move them.
+if {![info exists ::env(TOP_PINS_DEF)]} {
+  for {set port 0} {$port < 8} {incr port} {
+    set x1 [lindex $columns [expr {$port % 4}]]
+    set x2 [expr {$x1 + $part_w}]
+    set edge [expr {$port < 4 ? "top" : "bottom"}]
+    set_io_pin_constraint -pin_names [get_ports port${port}_*] -region $edge:$x1-$x2
+  }
+  set_io_pin_constraint -pin_names [get_ports {apb_* irq_fault pclk rst_n presetn}] -region left:$spine_lo-$spine_hi
+  set_io_pin_constraint -pin_names [get_ports scan_*] -region right:$spine_lo-$spine_hi
+  set clk_x1 [expr {[lindex $columns 2] - $channel}]
+  set clk_x2 [lindex $columns 2]
+  set_io_pin_constraint -pin_names [get_ports clk] -region top:$clk_x1-$clk_x2
+  place_pins -hor_layers M4 -ver_layers M5
+} else {
+  set channel [open $::env(TOP_PINS_DEF)]
+  set text [read $channel]
+  close $channel
+  if {![regexp {UNITS DISTANCE MICRONS (\d+) ;} $text -> def_units] || $def_units != [$block getDefUnits]} {
+    error "pins: $::env(TOP_PINS_DEF) is not in the block's DEF units"
+  }
+  if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> pins_text]} {
+    error "pins: $::env(TOP_PINS_DEF) has no PINS section"
+  }
+  set pin_pattern {- (\S+) \+ NET [^;]*?\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;}
+  set copied 0
+  foreach {match name layer x1 y1 x2 y2 x y} [regexp -all -inline -- $pin_pattern $pins_text] {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "pins: $name of $::env(TOP_PINS_DEF) is not a port of this netlist"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+    $bpin setPlacementStatus PLACED
+    incr copied
+  }
+  set ports [llength [$block getBTerms]]
+  if {$copied != $ports} {
+    error "pins: $copied pins copied from $::env(TOP_PINS_DEF) for $ports ports"
+  }
+  puts "pins: $copied copied from $::env(TOP_PINS_DEF)"
 }
-set_io_pin_constraint -pin_names [get_ports {apb_* irq_fault pclk rst_n presetn}] -region left:$spine_lo-$spine_hi
-set_io_pin_constraint -pin_names [get_ports scan_*] -region right:$spine_lo-$spine_hi
-set clk_x1 [expr {[lindex $columns 2] - $channel}]
-set clk_x2 [lindex $columns 2]
-set_io_pin_constraint -pin_names [get_ports clk] -region top:$clk_x1-$clk_x2
-place_pins -hor_layers M4 -ver_layers M5
 
 puts [format "die %.3f x %.3f um, spine %.3f to %.3f um" $die_w $die_h $spine_lo $spine_hi]
 puts [format "keep-out %.3f %.3f %.3f %.3f um, %.2f%% of the die" {*}$keepout \
