@@ -16,6 +16,11 @@ from the ECO top, and ``build/handoff/RELEASE`` names the release and its
 commit. A chip that integrated 1.0 takes 1.1 without a change to its
 floorplan or pins.
 
+The 1.2 GHz grade (release 1.2) is a second build of the 1.1 unit for a
+``clk`` period of 0.833 ns. ``make fast-handoff`` writes its views into
+``build/handoff_fast/`` under the same names. Section 1.2 GHz grade gives what
+differs from 1.1.
+
 Views
 -----
 
@@ -203,3 +208,50 @@ length returns its input inverted. The longest chain has 272 flops. The
 synchronizer flops are not scanned. Shift was simulated on the placed and on
 the routed netlists of both levels. Capture mode and fault coverage have not
 been checked.
+
+1.2 GHz grade
+-------------
+
+The grade goes where the 1.0 and 1.1 tops go. Its outline, ports, pins and
+pin order are those of the 1.0 top, copied shape for shape and confirmed by
+sign-off's frozen check, and its bump array and feed points are the same
+(``signoff/atu_top.power.toml``). The partition keeps its outline and pins.
+Placement, the clock tree and the routing are new, and the function is that
+of 1.1, proved equal to the 1.1 RTL at both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.1
+     - 1.2 GHz grade
+   * - ``clk`` period in ``func``
+     - 1.0 ns
+     - 0.833 ns
+   * - ``rst_n`` minimum low time
+     - 64 ``clk`` cycles and 4 ``pclk`` periods
+     - 73 ``clk`` cycles and 4 ``pclk`` periods
+   * - Fabric port budgets, APB and ``irq_fault``
+     - 350 ps in, 400 ps out; 5 ns
+     - the same
+   * - Scan port budgets in ``func``
+     - 350 ps in, 400 ps out
+     - 200 ps each way (``shift`` unchanged)
+   * - Partition spine budgets
+     - 500 ps
+     - 420 ps, scan chain ends 500 ps
+   * - Top M7 supply straps
+     - 5.12 um pitch
+     - 2.56 um pitch
+   * - Power at full rate, TT
+     - 161.8 mW
+     - 191.5 mW
+   * - Static IR drop, top
+     - 1.48%
+     - 1.41%
+
+The grade's Liberty views are written like those of 1.1, one corner a
+session, with the grade's constraints, so their arcs carry the new clock tree
+and cells. The hand-off SDCs hold the grade's period and budgets as plain
+values. A chip that integrated 1.1 takes the grade with the same floorplan,
+bumps and routing to the pins, and a ``clk`` of 1.2 GHz.

@@ -1001,9 +1001,13 @@ The SRAMs keep the plan's energy per access (1.0 pJ an edge for a 256-word
 macro, 0.5 pJ for a smaller one), so at 1.2 GHz they draw 2.4 and 1.2 mW,
 and the logic's switching power grows by the same factor. The top's drop of
 1.48% at 1.0 GHz would reach about 1.78%, over its 1.5% share, while the
-partition's 0.48% would reach about 0.58%. The top grid is therefore
-strengthened where the drop is taken (see the run record of the grade), with
-the bump array unchanged, so that the chiplet's bump map stays as it is.
+partition's 0.48% would reach about 0.58%. About 1% of the top's drop at 1.0
+GHz is taken in its mesh before the partition pins, mostly in the one-track M7
+straps at 5.12 um pitch. The grade halves that pitch to 2.56 um, 40 tracks,
+so both rails stay on the middle free track of each group of four and the
+reserved tracks stay empty. The M8 and M9 straps and the bump array are
+unchanged, so that the chiplet's bump map stays as it is. The grade's top
+drops 1.41% and its partition 0.56% (run record of the grade).
 
 Verification
 ------------

@@ -27,8 +27,12 @@ FAST_TOP_VARS = $(FAST_LOOKUP_VARS) TOP_BUILD=$(FAST_TOP_BUILD) TOP_SYNTH=$(BUIL
 fast-lookup-%:
 	$(FAST_ENV) $(MAKE) lookup-$* $(FAST_LOOKUP_VARS)
 
-# The grade's top copies its pins from the 1.0 top, which is therefore built first.
-fast-top-%: eco-src top-final
+fast-top-synth: eco-src
+	$(FAST_ENV) $(MAKE) top-synth $(FAST_TOP_VARS)
+
+# The grade's top copies its pins from the 1.0 top and is placed against the grade's partition
+# views, so both are built first. The 1.0 top is placed against the 1.0 views, hence their order.
+fast-top-%: eco-src lookup-abstract top-final fast-lookup-abstract
 	$(FAST_ENV) $(MAKE) top-$* $(FAST_TOP_VARS)
 
 # PROJECT CHECKS

@@ -176,6 +176,56 @@ runs that decided something are in this folder, named by date and subject.
      - 0
      - 0 (four draws)
      - 3,025
+   * - ``fast-lookup-place``, 1.2 GHz grade, first trial (period alone)
+     - before c2fea15 (working tree)
+     - partition 1.2
+     - placement
+     - +85.4 (ideal clocks)
+     - 0
+     -
+     - 0
+     -
+     - 2,305
+   * - ``fast-top-place``, first trial (1.0 scan budgets)
+     - before c2fea15 (working tree)
+     - top 1.2
+     - placement
+     - -166.7 (96 scan ports)
+     - -7,367
+     -
+     - 0
+     -
+     -
+   * - ``fast-top-final``, second trial (scan ports 200 ps)
+     - before c2fea15 (working tree)
+     - top 1.2
+     - routed, ECO
+     - +44.6 (placed -24.9)
+     - 0
+     - +20.0
+     - 0
+     - 0
+     -
+   * - ``signoff run`` of ``atu_lookup_fast``
+     - f13d52d
+     - partition 1.2
+     - sign-off, SIGNOFF PASS
+     - +81.1
+     - 0
+     - +14.7
+     - 0
+     - 0 (four draws)
+     - 2,490
+   * - ``signoff run`` of ``atu_top_fast``, 1.0 pins copied
+     - f13d52d
+     - top 1.2
+     - sign-off, FAIL only on levels and record (no rows yet)
+     - +97.6
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 3,200
 
 Records
 -------
@@ -198,6 +248,9 @@ Records
 - ``2026-12-23-handoff-views.rst``: the top's timing model against flat
   timing, the standalone SDCs, scan shift on the routed netlists and the
   reset sweeps
+- ``2026-12-23-grade-1.2.rst``: the 1.2 GHz grade, from the 1.1 paths by
+  class through the trials, the review, the pin copy and the denser M7
+  straps to its sign-off
 - ``2026-12-23-release.rst``: the final sign-off from a clean checkout and
   the release runs
 - ``2026-12-23-release-1.1.rst``: the C6 test on both releases, the review of

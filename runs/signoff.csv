@@ -11,6 +11,18 @@ atu_lookup,setup_slack_ns,0.186264
 atu_lookup,synth_cells,10802
 atu_lookup,timed_endpoints,18234
 atu_lookup,wire_length_um,110295
+atu_lookup_fast,cell_area_um2,2489.59
+atu_lookup_fast,core_area_um2,11636
+atu_lookup_fast,die_area_um2,11852.5
+atu_lookup_fast,excepted_endpoints,0
+atu_lookup_fast,exceptions,2
+atu_lookup_fast,hold_slack_ns,0.014712
+atu_lookup_fast,period_ns,0.833
+atu_lookup_fast,power_mw,22.5035
+atu_lookup_fast,setup_slack_ns,0.081111
+atu_lookup_fast,synth_cells,10551
+atu_lookup_fast,timed_endpoints,18234
+atu_lookup_fast,wire_length_um,107819
 atu_top,bench_latency_cycles,15
 atu_top,bench_lookup_rate_pct,100
 atu_top,bench_update_cycles,1202
@@ -45,3 +57,20 @@ atu_top_eco,setup_slack_ns,0.06301
 atu_top_eco,synth_cells,14090
 atu_top_eco,timed_endpoints,20434
 atu_top_eco,wire_length_um,297695
+atu_top_fast,bench_latency_cycles,15
+atu_top_fast,bench_lookup_rate_pct,100
+atu_top_fast,bench_update_cycles,1203
+atu_top_fast,bench_update_lookup_rate_pct,51
+atu_top_fast,cell_area_um2,3199.96
+atu_top_fast,core_area_um2,149984
+atu_top_fast,die_area_um2,151770
+atu_top_fast,excepted_endpoints,1296
+atu_top_fast,exceptions,18
+atu_top_fast,hold_slack_ns,0.012549
+atu_top_fast,max_delays_ns,11.833
+atu_top_fast,period_ns,0.833
+atu_top_fast,power_mw,191.543
+atu_top_fast,setup_slack_ns,0.097608
+atu_top_fast,synth_cells,13742
+atu_top_fast,timed_endpoints,20434
+atu_top_fast,wire_length_um,306574
