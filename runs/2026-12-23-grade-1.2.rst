@@ -173,7 +173,22 @@ passed in the first run.
      - 40.8 ps, 48.6 ps
 
 The worst flat setup path of the grade is inside a partition (+71.5 ps); the
-scan ports meet with their 200 ps budgets. Hold at FF is the flow's margin
+scan ports meet with their 200 ps budgets. The same classes as for 1.1, on
+the grade's flat routed unit (``func``, SS):
+
+.. code-block:: text
+
+   partition internal             slack     71.5 ps
+   partition SRAM address         slack     74.9 ps
+   fabric input to partition      slack     76.7 ps
+   partition to fabric output     slack    127.9 ps
+   top into partition (spine)     slack    275.5 ps
+   partition out to top (spine)   slack    258.1 ps
+   top internal                   slack    179.2 ps
+   pclk to clk crossing           slack    608.0 ps
+   clk to pclk crossing           slack    599.4 ps
+   scan input in func             slack    112.4 ps
+   scan output in func            slack    110.4 ps Hold at FF is the flow's margin
 less what flat timing takes, as at 1.0 GHz.
 
 Own checks of the grade (``make fast-checks fast-equiv``), all passing:
