@@ -4,10 +4,10 @@ OWN_THREADS ?= 4
 
 # Each level is read from the last stage that it has reached. Until it is routed, its nets carry
 # the placement estimate.
-OWN_LOOKUP_DB ?= $(firstword $(wildcard $(addprefix $(LOOKUP_BUILD)/,final.odb 6_eco.odb 5_route.odb)) \
-	$(LOOKUP_BUILD)/placed.odb)
-OWN_TOP_DB ?= $(firstword $(wildcard $(addprefix $(TOP_BUILD)/,final.odb final.def eco.odb route.odb cts.odb)) \
-	$(TOP_BUILD)/place.odb)
+OWN_LOOKUP_DB ?= $(firstword $(wildcard $(addprefix $(BUILD)/lookup/,final.odb 6_eco.odb 5_route.odb)) \
+	$(BUILD)/lookup/placed.odb)
+OWN_TOP_DB ?= $(firstword $(wildcard $(addprefix $(BUILD)/top/,final.odb final.def eco.odb route.odb cts.odb)) \
+	$(BUILD)/top/place.odb)
 
 .PHONY: own-checks own-views flat-timing clock-tree
 own-checks: flat-timing clock-tree xcheck
