@@ -207,9 +207,45 @@ Own checks of the grade (``make fast-checks fast-equiv``), all passing:
    PASS SLVT 1.2% of 132673 cells over the unit (eight partitions and the top)
    eqcheck: EQUIVALENT for both levels against the 1.1 RTL
 
-DRC draws: the partition passed the default draw and ``--seed 2``, ``3`` and
-``4``, each with its own output folder. The top passed the default draw; its
-other draws are in the table of ``runs/README.rst`` as they finish.
+DRC draws: both levels passed the default draw and ``--seed 2``, ``3`` and
+``4``, each with its own output folder (the top's draws took 37 to 41 minutes
+each, on 314 of its 1,568 windows a draw; no deck violation, the stock
+markers not judged).
+
+Clean checkout
+--------------
+
+``make signoff`` on a fresh clone of commit c2144a9 beside the locked limits,
+with an empty environment:
+
+.. code-block:: text
+
+   SIGNOFF PASS atu_lookup: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS atu_top: 31 passed; not applicable: frozen, antenna, faults
+   SIGNOFF PASS atu_top_eco: 32 passed; not applicable: antenna, faults
+   SIGNOFF PASS atu_lookup_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS atu_top_fast: 32 passed; not applicable: antenna, faults
+   make[1]: *** No rule to make target '/place.odb', needed by 'build/own/top/atu_top.v'.  Stop.
+   real	131m20.688s
+
+The lock was judged at every level. The DEFs of ``atu_lookup``, ``atu_top``
+and ``atu_top_eco`` were identical to those of 1.1 above, and those of the
+grade identical to the signed-off ones (``65b02ad2f0bb67a0`` and
+``10e0916fb956fb04``). The own checks stopped because their default top
+database was built from a folder variable that the makefiles set only later;
+commit a09bed1 names the released folders again. In the same clone at
+a09bed1 the rest of the target (own checks of every level, scan shift,
+equivalence, the C6 tests, both model comparisons and both hand-offs) passed
+in 6 min 38 s, with the 1.1 figures unchanged (flat setup +42.6 ps, hold +15.1
+ps) and the grade's as above.
+
+CI (``.ci/run``, now with the grade's early sign-off and its placed partition
+check) passed on a fresh clone of commit be284b4 in 19 min 21 s. Its first run
+on fa938be failed: the grade's top synthesis depended on the 1.0 top, which
+was then placed before the partition's views existed, so its placement
+differed and the top's ECO stage found open nets. The grade's top synthesis
+no longer depends on the 1.0 top (commit c2144a9).
+
 
 Not checked
 -----------

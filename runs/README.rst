@@ -226,6 +226,16 @@ runs that decided something are in this folder, named by date and subject.
      - 0
      - 0
      - 3,200
+   * - ``make signoff``, clean checkout, all five levels
+     - c2144a9
+     - top 1.2
+     - sign-off, SIGNOFF PASS at every level
+     - +97.6
+     - 0
+     - +12.5
+     - 0
+     - 0 (four draws)
+     - 3,200
 
 Records
 -------
