@@ -239,6 +239,14 @@ equivalence, the C6 tests, both model comparisons and both hand-offs) passed
 in 6 min 38 s, with the 1.1 figures unchanged (flat setup +42.6 ps, hold +15.1
 ps) and the grade's as above.
 
+``signoff run --release`` on both levels of the grade, in the same clone,
+each with its own ``--out``:
+
+.. code-block:: text
+
+   SIGNOFF PASS atu_lookup_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS atu_top_fast: 32 passed; not applicable: antenna, faults
+
 CI (``.ci/run``, now with the grade's early sign-off and its placed partition
 check) passed on a fresh clone of commit be284b4 in 19 min 21 s. Its first run
 on fa938be failed: the grade's top synthesis depended on the 1.0 top, which
