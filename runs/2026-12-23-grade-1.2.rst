@@ -94,9 +94,10 @@ record "DRC closure of both levels"). At 1.2 times the current that would
 reach about 1.78%. The grade halves the M7 pitch to 2.56 um (both rails stay
 on the middle free track of each group of four, so the reserved tracks stay
 empty), with the bump array unchanged (``rebuilt`` passes on
-``signoff/atu_top.power.toml``). The grade's top then drops 1.41% on VDD and
-1.36% on VSS. No run of the grade with the 5.12 um pitch was made, so the
-1.78% is an estimate.
+``signoff/atu_top.power.toml``). The grade's top then reads 1.41% on VDD and
+1.36% on VSS in total. Less the partition's own 0.56% and 0.50%, the top's own
+share is 0.85% and 0.86%. No run of the grade with the 5.12 um pitch was made,
+so the 1.78% is an estimate.
 
 Released levels
 ---------------
@@ -147,9 +148,9 @@ passed in the first run.
    * - Flat timing of the hierarchy (``make fast-own``), setup SS, hold FF
      - +42.6 ps, +15.1 ps
      - +71.5 ps, +15.1 ps
-   * - Static IR drop, partition and top
-     - 0.48%, 1.48%
-     - 0.56%, 1.41% (VSS 1.36%)
+   * - Static IR drop, partition and top's total reading (top's own share)
+     - 0.48%, 1.48% (1.00%)
+     - 0.56%, 1.41% (0.85%), VSS 1.36%
    * - SLVT share: partition, top, unit
      - 0%, 1.1%, 0.2%
      - 0%, 8.3%, 1.2%
@@ -188,8 +189,9 @@ the grade's flat routed unit (``func``, SS):
    pclk to clk crossing           slack    608.0 ps
    clk to pclk crossing           slack    599.4 ps
    scan input in func             slack    112.4 ps
-   scan output in func            slack    110.4 ps Hold at FF is the flow's margin
-less what flat timing takes, as at 1.0 GHz.
+   scan output in func            slack    110.4 ps
+
+Hold at FF is the flow's margin less what flat timing takes, as at 1.0 GHz.
 
 Own checks of the grade (``make fast-checks fast-equiv``), all passing:
 
