@@ -1022,6 +1022,282 @@ unchanged, so that the chiplet's bump map stays as it is. The grade's top
 reads 1.41% in total and its partition 0.56%, so the top's own share is 0.85%
 of its 1.5% (run record of the grade).
 
+Derivative 1.3: 1,023 segments
+------------------------------
+
+A variant of the chiplet needs more segments per port. The derivative is the
+1.1 unit (``rtl/`` with ``eco/c6_rtl.patch``) at a table depth of 1,023 and
+1.0 GHz, built as two more levels, ``atu_lookup_deep`` and ``atu_top_deep``,
+beside the five released ones. Only the depth changes. Every other target of
+the requirements stands as written: the clocks and modes, uncertainty, derates
+and corners, the port budgets of the unit, latency at most 20 clocks, the
+lookup rate, the update bound of 2,500 clocks, skew 100 ps and insertion
+600 ps, SLVT 35% at each level and over the unit, partition utilization 52%,
+the top's 2:1 outline, channels, keep-out and layers, the 3% drop and the
+three rules. The derivative is not a drop-in for the 1.0 top. Its outline and
+pins follow the same floorplan rules at its own size.
+
+There is one RTL. The define ``ATU_DEPTH`` (511 when it is not given) is read
+once in ``lookup_pkg``, and the number of search levels, the position width,
+the number of SRAM levels, the record banking, the read-ahead and the move
+buffer follow from it. Synthesis, the simulator and sign-off's design files
+(``designs/atu_lookup_deep.json``, ``designs/atu_top_deep.json``) set it to
+1023. At 511 the RTL synthesizes to the same netlists as before, so the
+released levels rebuild unchanged.
+
+Table, pipeline and widths
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table holds 1,023 segments at positions 1 to 1,023, and positions and
+ranks are 10 bits wide. Level L (1 to 10) holds the positions whose lowest set
+bit is bit 10-L, so level 1 is position 512 and level 10 holds the 512 odd
+positions. Levels 1 to 5 stay in flops (31 bounds), and levels 6 to 10 are in
+SRAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Work
+   * - E0
+     - Ingress register
+   * - E1 to E4
+     - Levels 1 to 4
+   * - E5
+     - The level 5 compare forms the level 6 address
+   * - E6, E8, E10, E12, E14
+     - Read data of levels 6 to 10 registered
+   * - E7, E9, E11, E13
+     - The compare forms the next level's address through the slot mux
+   * - E15
+     - The level 10 compare completes the rank, and the record macros of the
+       addressed half sample the word address
+   * - E16
+     - Record registered, key minus bound
+   * - E17
+     - Checks, target add, ``rsp_valid``
+
+The latency is 17 clocks against the limit of 20. The partition's ``upd_dst``,
+``upd_src`` and ``upd_rank`` and the register field ``STATUS.count`` (bits 25
+to 16) widen by one bit. The Interface document gives the derivative's widths.
+
+Memories
+~~~~~~~~
+
+Levels 6 to 9 keep their macros. Level 10 holds 512 bounds of 34 bits and the
+records grow to 1,024 words of 74 bits. We compared the kit's shapes by area,
+macro count, SRAM power under the requirements' rule (2 mW for a macro of 256
+words or more and 1 mW for a smaller one, at full rate, and no lower rate for
+a banked macro) and the one-cycle step from read data to the next macro's
+address. Sizes are from the kit LEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Choice
+     - Macros
+     - Area (um2)
+     - Power (mW)
+   * - Level 10
+     - two ``fakeram7_256x34``, banked by position bit 9 (chosen)
+     - 2
+     - 750.2
+     - 4
+   * - Level 10
+     - five ``fakeram_512x8`` side by side (trial synthesis)
+     - 5
+     - 877.8
+     - 10
+   * - Level 10
+     - one ``fakeram7_2048x39``, a quarter used
+     - 1
+     - 3,387.0
+     - 2
+   * - Records
+     - four ``fakeram_256x128``, banked by position bits 9 and 0 (chosen)
+     - 4
+     - 5,617.9
+     - 8
+   * - Records
+     - two ``fakeram7_256x256``, two records a word
+     - 2
+     - 5,586.0
+     - 4
+   * - Records
+     - ``fakeram7_2048x39``, two wide, by parity
+     - 4
+     - 13,548.1
+     - 8
+
+The 256x256 macro has no write mask, so two records in a word would need a
+read, a merge and a write for each move, two accesses where the slot schedule
+allows one. The 2048x39 macro is far larger than the table needs. The two
+256x34 banks of level 10 are split by position bit 9, which is the level 1
+decision, known nine cycles before the level 10 address. Only the addressed
+bank is enabled, and its address comes from the level 9 compare through the
+slot mux, the same one-cycle step as every other SRAM level, with the address
+bus now reaching two macros. The two banks therefore stand side by side next
+to the level 9 macro. The records are split by bit 9 and by parity. The word
+address (rank bits 8 to 1) is known from the level 9 decision, so the record
+macros of the addressed half read both parities and the level 10 decision
+selects one after the read, as at 511.
+
+A partition then holds 11 macros (88 in the unit against 56 at 511), with
+7,295.9 um2 of macro area (3,736.7 at 511) and 18 mW of SRAM power under the
+rule (10 mW at 511): 1 mW for each of the four macros of levels 6 to 8, 2 mW
+for level 9, 4 mW for level 10 and 8 mW for the records.
+
+Read-ahead and move buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rules of section Move buffer and read-ahead are worked again for the
+longer pipeline.
+
+* D must still be even. The write position of move k and the source of move
+  k+D differ by D+1, an odd number, so one is a level 10 position and the
+  other lies at levels 1 to 9, and their records differ in parity, so they fall
+  in different record macros whatever bit 9 is. No single-port macro sees two
+  accesses in one cycle.
+* The buffer entry is loaded at E16 of the reading slot, two edges later than
+  at 511. The writing slot takes the bound at its E-1 and enters 2D cycles
+  after the reading slot, so 2D - 1 > 16 and D >= 9. With the first rule,
+  D = 10.
+
+With the 511 read-ahead (D = 8) the writing slot would take its bound at the
+reading slot's E15, one edge before the entry is loaded, and move a stale
+value. The slot-pipeline model runs that case, which must fail, beside the
+two that must pass (section Verification).
+
+D + 1 = 11 entries cycle (tags 0 to 10) and entry 11 holds the new segment of
+an insert, so the buffer has 12 entries of 108 bits (10 at 511). Up to 10
+read-only slots read the first 10 sources. Move k uses tag k mod 11.
+
+Update bound, port opening and reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The longest commands are an insert at position 1 into 1,022 segments and a
+delete at position 1 from 1,023, each with 1,022 moves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - 511
+     - 1,023
+   * - Command request into the core
+     - 5
+     - 5
+   * - Search slot out and back
+     - 21
+     - 23
+   * - Read-only slots
+     - 16
+     - 20
+   * - Moves, two cycles each
+     - 1,020
+     - 2,044
+   * - Final write
+     - 2
+     - 2
+   * - Last slot to its record write
+     - 18
+     - 20
+   * - Status bundle into ``pclk``
+     - 130
+     - 130
+   * - APB read of ``STATUS``
+     - 30
+     - 30
+   * - Total, ``clk`` cycles
+     - 1,242
+     - 2,274
+
+The derivative's bound is 2,274 cycles against 2,500, a margin of about 9%.
+The top bench measures both longest commands.
+
+After a core reset the engine clears 1,023 positions, so the ports open 3 + 1
++ 1,023 + 20 + 4 = 1,051 cycles after ``rst_n`` rises. The Interface document
+gives 1,100 for the derivative (600 at 511).
+
+The core reset's drain is the latency, so its minimum is 3 + 5 + 17 + 1 = 26
+``clk`` cycles plus 4 ``pclk`` periods, which is 66 cycles at 1.0 ns (64 at
+511, 73 for the 1.2 GHz grade). The benches hold ``rst_n`` for exactly the
+minimum of their build.
+
+Partition floorplan
+~~~~~~~~~~~~~~~~~~~
+
+The partition is sized as at 511, at 52% utilization counted as cell, tap and
+macro area over the core area. The trial synthesis at 1,023 gave 11,644
+cells against 10,809 at 511. Scaling the placed 511 partition's 2,319 um2 of
+cells and taps by the cell count, and adding 216 flops for the two new buffer
+entries and the hold buffers of four more macros, gives about 2,600 um2:
+
+    (2,600 + 7,296) / 0.52 = about 19,000 um2 of core
+
+The aspect is chosen for the top. With two rows of four partitions of width w
+and height h, 10.08 um channels and 8.064 um margins, the 2:1 outline leaves a
+spine of 2(w - h) + 7 um, which must hold the keep-out and a routing gap above
+and below it. A spine of about 75 um needs w - h of about 34 um, so the first
+outline is about 156 x 123 um. The trial at placement fixes it, and section
+RTL freeze of the derivative gives the result.
+
+The record macros (84 um tall) stand flush with the die-edge side of the
+partition, a pair on the west edge and a pair on the east edge, with their pins
+toward the core, where the rank arrives. The bound macros follow the search
+order along the spine-side edge between them: level 6, the two level 7 halves,
+level 8, level 9 and the two level 10 banks, each beside the next, with
+channels between facing pin edges for the compare, the next address and the
+hold buffers. The port pins stay on the die-edge side, and the spine-side pins
+stay grouped toward the east end of the spine-side edge, so only partitions 0
+and 4 use the routing gaps.
+
+Top floorplan, gaps and clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top script takes the partition outline from its abstract, as before. With
+a partition of 156 x 123 um the top is about 670 x 335 um (224,000 um2), with
+a spine of about 75 um. The keep-out is 6% of the outline, about 13,500 um2, or
+306 x 44 um, centred on the channel between the first and second columns, and
+the routing gaps are about 15.5 um each. The keep-out grows faster than the
+columns, so its west end comes within about 16 um of the die edge. The APB bus
+and the west-edge pins still cross to the spine east of it through the gaps.
+
+Each gap carries partition 0 or 4's spine-side pins (three more than at 511,
+from the wider position and rank fields) and the APB wires, about 225 nets at
+the fullest cut. A 15.5 um gap has about 960 tracks on M2, M4 and M6, 720
+after the router's derating, so the load is about 31% against the 70% limit.
+The gap check measures both figures on the placed top.
+
+The ``clk`` pin stays on the north edge over the channel between columns 2 and
+3, and the top trunk runs down that channel to the spine centre and along the
+spine. The longest trunk path grows from about 420 um to about 510 um (168 um
+down the channel, about 320 um along the spine and 20 um to partition 3's
+pin), about 215 to 270 ps. With a partition tree about 10% deeper than at 511
+the insertion stays near 450 ps against 600 ps, and flat timing of the deep
+hierarchy measures insertion and skew.
+
+The partition's spine-side port budgets are derived again from the placed
+top, because the spine wires grow with the keep-out. The die-edge budgets
+stay at the top's plus 80 ps.
+
+Power grid and IR shares
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is the 1.0 grid at the new size: partition M5 and M6 straps, the
+top's M8 and M9 mesh with the bump array at the same pitch over the larger die
+and none over the keep-out, and one-track M7 straps at 5.12 um. The SRAM power
+under the rule is 18 mW a partition and 144 mW for the unit (80 mW at 511).
+
+The locked limits give the partition 1.5% on its own reading and the top 3.0%
+on its reading, which is the total of both levels. The top's own share, its
+reading less the partition's, is held to 1.5% by ``make ir-share``. We expect
+the partition's own drop near 0.8%, because its SRAM power nearly doubles in
+an area 1.6 times as large, and the top's own share near 1.1%, because the
+unit's power per area rises about 6% with the same mesh and bump pitch. That
+gives a total near 1.9% against 3.0%.
+
 Verification
 ------------
 
