@@ -134,12 +134,12 @@ M1 and M2 rails. The mesh is fed from a bump array on M9, each rail's bumps
 The bump coordinates and feed points are in ``signoff/atu_top.power.toml``.
 
 The static drop is shared 1.5% to each level. The partition alone, fed at its
-M6 pins, drops 0.48%. The top's reading, with the partitions inside it, is the
-total of both levels: 1.48% on VDD and 1.45% on VSS, worst inside the
-partitions at the rows farthest from their pins. The top's own share is that
-reading less the partition's, about 1.00%. The sign-off power uses the plan's SRAM power, 2 mW for each
-256-word macro and 1 mW for each smaller one at full rate, because the kit's
-SRAM views give only a typical energy per edge. With the kit's figure, about
+M6 pins, drops 0.48%. The top drops 1.48% on VDD and 1.45% on VSS up to the
+partitions' M6 pins, worst at ``u_lookup4``. The top's run holds none of the
+partition's cells, so the drop through both levels is at most the sum, 1.96%.
+The sign-off power uses the plan's SRAM power, 2 mW for each 256-word macro
+and 1 mW for each smaller one at full rate, because the kit's SRAM views give
+only a typical energy per edge. With the kit's figure, about
 2.7 mW for each macro, the top's drop reads 2.25%.
 
 Timing views
@@ -187,9 +187,9 @@ Margins
    * - Hold slack, worst corner
      - +14.7 ps (FF)
      - +12.5 ps (FF)
-   * - Static IR drop (the top's reading is the total of both levels)
+   * - Static IR drop
      - 0.48%
-     - 1.48% (own share 1.00%)
+     - 1.48%
    * - Utilization
      - 52.1%
      - channels of 10.08 um

@@ -619,23 +619,23 @@ strap below M8 runs along a routing gap, because the gap count assumes every
 M4 and M6 track.
 
 The static drop limit of 3% is shared between the levels, because their drops
-add, with 1.5% inside a partition and 1.5% at the top. The partition's own
-sign-off run, with ideal supplies at its M6 straps, reads its share. The top's
-run reads the drop down to the partitions' rows, through the top's mesh and the
-partition's own grid, so its reading is the total of both levels. The top's own
-share is that reading less the partition's, and ``flow/ir_share.py`` (``make
-ir-share``) holds it to 1.5% on each rail. At 1.0 GHz the top reads 1.48% and
-the partition 0.48%, so the top's own share is about 1.00% of its 1.5% (run
-record "DRC closure of both levels", section Margins). The locked limits of the
-released tops put 1.5% on the total reading, which they meet.
+add, with 1.5% inside a partition and 1.5% at the top. The partition's sign-off
+run feeds its M6 straps as ideal supplies and reads the drop in its own grid.
+The top's run sees each partition only through its abstract, whose supply pins
+are those M6 straps, so it reads the drop from the bumps through the top's mesh
+to the straps and to the top's own rows. Its report lists one voltage for each
+partition instance and none for the partition's cells. Each reading is
+therefore that level's own share, and the drop through both levels is at most
+their sum. ``flow/ir_share.py`` (``make ir-share``) holds each share to 1.5%
+and the sum to 3% on each rail. At 1.0 GHz the partition reads 0.48% and the
+top 1.48%, 1.96% through both levels.
 
 The SRAMs are assumed at 2
 mW for each 256-word macro and 1 mW for each smaller one, 10 mW for a
 partition and 80 mW for the unit. The kit's Liberty gives every one of these
 macros 1.345 pJ on each clock edge, so 2.69 mW at 1 GHz (18.8 mW a partition),
 and the sign-off figure lies above the assumption. With the kit's figure the
-partition drops 1.18% and the top reads 2.25% in total, over the 1.5% that
-its locked limit sets on the total (run record
+partition drops 1.18% and the top 2.25%, over its 1.5% share (run record
 "Sign-off of the top"). The sign-off runs of both levels therefore read
 run-time copies of the macro Liberty (``make sram-power``) that carry the
 assumed power, 1.0 pJ per edge for a 256-word macro and 0.5 pJ for a smaller
@@ -1010,17 +1010,16 @@ Power grid
 
 The SRAMs keep the plan's energy per access (1.0 pJ an edge for a 256-word
 macro, 0.5 pJ for a smaller one), so at 1.2 GHz they draw 2.4 and 1.2 mW,
-and the logic's switching power grows by the same factor. The top's total
-reading of 1.48% at 1.0 GHz would reach about 1.78%, over the 1.5% that the
-grade's locked limit sets on the total, while the partition's 0.48% would
-reach about 0.58%. About 1% of the top's reading at 1.0 GHz, its own share, is
-taken in its mesh before the partition pins, mostly in the one-track M7
+and the logic's switching power grows by the same factor. The top's drop of
+1.48% at 1.0 GHz would reach about 1.78%, over its 1.5% share, while the
+partition's 0.48% would reach about 0.58%. About 1% of the top's drop at 1.0
+GHz is taken in its mesh before the partition pins (all of it, section Power
+and IR drop), mostly in the one-track M7
 straps at 5.12 um pitch. The grade halves that pitch to 2.56 um, 40 tracks,
 so both rails stay on the middle free track of each group of four and the
 reserved tracks stay empty. The M8 and M9 straps and the bump array are
 unchanged, so that the chiplet's bump map stays as it is. The grade's top
-reads 1.41% in total and its partition 0.56%, so the top's own share is 0.85%
-of its 1.5% (run record of the grade).
+drops 1.41% and its partition 0.56% (run record of the grade).
 
 Derivative 1.3: 1,023 segments
 ------------------------------

@@ -33,7 +33,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("top_report")
     parser.add_argument("partition_report")
-    parser.add_argument("--limit", type=float, default=1.5, help="top's own share, percent")
+    parser.add_argument("--share", type=float, default=1.5, help="each level's share, percent")
+    parser.add_argument("--total", type=float, default=3.0, help="both levels, percent")
     args = parser.parse_args()
 
     try:
@@ -43,22 +44,21 @@ def main():
         print(f"FAIL IR share: {error}")
         return 1
 
-    # The top's run reads the drop down to the partitions' rows, through the top's mesh and the
-    # partition's own grid, so its reading is the total of both levels.
+    # The top's run sees a partition only through its abstract, whose supply pins are the M6
+    # straps, so its reading ends at those straps and is the top's own share. The partition's
+    # run feeds the straps ideally. The drop through both levels is at most the sum.
     failed = False
-    for rail in sorted(top):
-        if rail not in part:
-            print(f"FAIL IR share: rail {rail} missing from {part_name}")
+    for rail in sorted(set(top) | set(part)):
+        if rail not in top or rail not in part:
+            print(f"FAIL IR share: rail {rail} missing from one report")
             failed = True
             continue
-        share = top[rail] - part[rail]
-        verdict = "PASS" if share <= args.limit else "FAIL"
-        failed |= share > args.limit
-        print(f"{verdict} IR share {rail}: {top_name} total {top[rail]:.3f} %, {part_name} "
-              f"{part[rail]:.3f} %, top's own {share:.3f} % (at most {args.limit})")
-    for rail in sorted(set(part) - set(top)):
-        print(f"FAIL IR share: rail {rail} missing from {top_name}")
-        failed = True
+        total = top[rail] + part[rail]
+        bad = top[rail] > args.share or part[rail] > args.share or total > args.total
+        failed |= bad
+        print(f"{'FAIL' if bad else 'PASS'} IR share {rail}: {part_name} {part[rail]:.3f} %, "
+              f"{top_name} {top[rail]:.3f} % (each at most {args.share}), "
+              f"both {total:.3f} % (at most {args.total})")
     return 1 if failed else 0
 
 

@@ -144,3 +144,11 @@ top's mesh before the partition pins, mostly in the one-track M7 straps
 take signal tracks over the partitions, and a denser partition grid needs the
 partition rebuilt and signed off again, so neither was done in this pass. The
 SRAM power of the plan and the bump model are unchanged.
+
+Correction, made with the 1,023-segment derivative: the top's run holds no
+cell of a partition. Its voltage file lists one entry for each partition
+instance, at the instance's centre, and the partition's
+abstract has only its M6 straps as supply pins. The 1.48% is therefore taken
+in the top's mesh up to the partition straps, not inside the partitions, and
+the drop through both levels is at most 0.48% + 1.48% = 1.96% (plan, section
+Power and IR drop).

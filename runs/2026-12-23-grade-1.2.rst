@@ -94,10 +94,9 @@ record "DRC closure of both levels"). At 1.2 times the current that would
 reach about 1.78%. The grade halves the M7 pitch to 2.56 um (both rails stay
 on the middle free track of each group of four, so the reserved tracks stay
 empty), with the bump array unchanged (``rebuilt`` passes on
-``signoff/atu_top.power.toml``). The grade's top then reads 1.41% on VDD and
-1.36% on VSS in total. Less the partition's own 0.56% and 0.50%, the top's own
-share is 0.85% and 0.86%. No run of the grade with the 5.12 um pitch was made,
-so the 1.78% is an estimate.
+``signoff/atu_top.power.toml``). The grade's top then drops 1.41% on VDD and
+1.36% on VSS. No run of the grade with the 5.12 um pitch was made, so the
+1.78% is an estimate.
 
 Released levels
 ---------------
@@ -148,9 +147,9 @@ passed in the first run.
    * - Flat timing of the hierarchy (``make fast-own``), setup SS, hold FF
      - +42.6 ps, +15.1 ps
      - +71.5 ps, +15.1 ps
-   * - Static IR drop, partition and top's total reading (top's own share)
-     - 0.48%, 1.48% (1.00%)
-     - 0.56%, 1.41% (0.85%), VSS 1.36%
+   * - Static IR drop, partition and top
+     - 0.48%, 1.48%
+     - 0.56%, 1.41% (VSS 1.36%)
    * - SLVT share: partition, top, unit
      - 0%, 1.1%, 0.2%
      - 0%, 8.3%, 1.2%
