@@ -33,10 +33,17 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # DESIGN
+# SYNTH_DEFINES is an optional list of NAME=VALUE words, such as the table depth.
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+    foreach define $::env(SYNTH_DEFINES) {
+        lappend defines -define $define
+    }
+}
 foreach module $::env(SYNTH_BLACKBOX) {
     read_rtl -blackbox $module
 }
-read_rtl -top $top -include rtl {*}$::env(SYNTH_SOURCES)
+read_rtl -top $top -include rtl {*}$defines {*}$::env(SYNTH_SOURCES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # Clock gates placed by the RTL stay, also those whose enable is constant.
