@@ -1,5 +1,7 @@
 // APB register file with one wait state, in the pclk domain.
-module apb_regfile (
+module apb_regfile
+  import lookup_pkg::*;
+(
   input  logic         pclk,
   input  logic         presetn,
   input  logic         apb_psel,
@@ -27,7 +29,7 @@ module apb_regfile (
   input  logic [2:0]   pending_op,
   // core status
   input  logic         status_busy,
-  input  logic [8:0]   status_count,
+  input  position_t    status_count,
   input  logic [2:0]   status_result,
   input  logic         status_seq,
   input  logic         status_cleared,
@@ -177,7 +179,7 @@ module apb_regfile (
     status_word[3] = status_cleared;
     status_word[6:4] = aborted ? RESULT_ABORTED : status_result;
     status_word[7] = status_seq;
-    status_word[24:16] = status_count;
+    status_word[16 +: LEVELS] = status_count;
   end
 
   always_comb begin

@@ -15,13 +15,13 @@ module atu_lookup
   input  logic [2:0]  upd_op,
   input  logic        upd_wen,
   input  logic        upd_ren,
-  input  logic [8:0]  upd_dst,
-  input  logic [8:0]  upd_src,
+  input  position_t   upd_dst,
+  input  position_t   upd_src,
   input  logic [3:0]  upd_wtag,
   input  logic [3:0]  upd_rtag,
   input  logic [35:0] upd_data,
   input  logic        upd_open,
-  output logic [8:0]  upd_rank,
+  output position_t   upd_rank,
   output logic        upd_found,
   output logic        upd_rank_valid,
   output logic        flt_valid,
@@ -38,9 +38,9 @@ module atu_lookup
 );
 
   logic        reset_n;
-  stage_t      stage [15];    // stage k is loaded at edge Ek
-  logic [33:0] bound [1:14];  // bound of the last right turn
-  logic        decision [1:9];
+  stage_t      stage [LATENCY];      // stage k is loaded at edge Ek
+  logic [33:0] bound [1:LATENCY-1];  // bound of the last right turn
+  logic        decision [1:LEVELS];
   logic [1:0]  select2;
   logic [3:0]  select3;
   logic [7:0]  select4;
@@ -55,7 +55,7 @@ module atu_lookup
   logic [3:0]  bound_tag;
   logic [33:0] move_bound;
   record_t     move_record;
-  logic [9:0]  readback_select;
+  logic [BUFFER_ENTRIES-1:0] readback_select;
   logic [33:0] readback_bound;
   record_t     readback_record;
 
@@ -111,7 +111,7 @@ module atu_lookup
     .readback_record (readback_record),
     .bound_tag       (bound_tag),
     .bound           (move_bound),
-    .record_tag      (stage[12].wtag),
+    .record_tag      (stage[2*LEVELS-6].wtag),
     .record          (move_record)
   );
 
@@ -196,7 +196,7 @@ module atu_lookup
   // SRAM LEVELS
   // Level L is addressed from stage 2L-8, read into stage 2L-6 and decided
   // into stage 2L-5.
-  for (genvar l = 6; l <= 9; l++) begin : g_sram_level
+  for (genvar l = 6; l <= LEVELS; l++) begin : g_sram_level
     lookup_sram_level #(
       .LEVEL (l)
     ) u_level (
@@ -218,14 +218,14 @@ module atu_lookup
   lookup_record_stage u_record (
     .clk             (clk),
     .reset_n         (reset_n),
-    .access_stage    (stage[12]),
+    .access_stage    (stage[2*LEVELS-6]),
     .move_record     (move_record),
-    .stage_in        (stage[13]),
-    .bound_in        (bound[13]),
+    .stage_in        (stage[2*LEVELS-5]),
+    .bound_in        (bound[2*LEVELS-5]),
     .readback_select (readback_select),
     .readback_bound  (readback_bound),
     .readback_record (readback_record),
-    .stage_out       (stage[14]),
+    .stage_out       (stage[2*LEVELS-4]),
     .record          (record),
     .difference      (difference)
   );
@@ -234,7 +234,7 @@ module atu_lookup
   lookup_translate u_translate (
     .clk            (clk),
     .reset_n        (reset_n),
-    .stage_in       (stage[14]),
+    .stage_in       (stage[2*LEVELS-4]),
     .record         (record),
     .difference     (difference),
     .rsp_valid      (rsp_valid),

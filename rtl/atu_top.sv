@@ -1,5 +1,7 @@
 // Top of the range translation unit: eight lookup partitions, the update engine, APB, fault log and counters.
-module atu_top (
+module atu_top
+  import lookup_pkg::*;
+(
   input  logic         clk,
   input  logic         pclk,
   input  logic         rst_n,
@@ -85,7 +87,7 @@ module atu_top (
   output logic [143:0] scan_out
 );
 
-  localparam int STATUS_WIDTH = 202;
+  localparam int STATUS_WIDTH = 193 + LEVELS;  // status_live below, with the count
 
   // CORE RESET
   logic run;
@@ -97,8 +99,8 @@ module atu_top (
   logic [2:0]       upd_op;
   logic             upd_wen;
   logic             upd_ren;
-  logic [8:0]       upd_dst;
-  logic [8:0]       upd_src;
+  position_t        upd_dst;
+  position_t        upd_src;
   logic [3:0]       upd_wtag;
   logic [3:0]       upd_rtag;
   logic [35:0]      upd_data;
@@ -107,13 +109,13 @@ module atu_top (
   logic [7:0][2:0]  part_op;
   logic [7:0]       part_wen;
   logic [7:0]       part_ren;
-  logic [7:0][8:0]  part_dst;
-  logic [7:0][8:0]  part_src;
+  position_t [7:0]  part_dst;
+  position_t [7:0]  part_src;
   logic [7:0][3:0]  part_wtag;
   logic [7:0][3:0]  part_rtag;
   logic [7:0][35:0] part_data;
   logic [7:0]       part_open;
-  logic [8:0]       search_rank;
+  position_t        search_rank;
   logic             search_found;
   logic             search_valid;
 
@@ -141,7 +143,7 @@ module atu_top (
   logic [34:0] core_length;
   logic [35:0] core_target;
   logic [1:0]  core_perm;
-  logic [8:0]  table_count;
+  position_t   table_count;
   logic [2:0]  core_result;
   logic        core_cleared;
   logic        table_clearing;
@@ -177,7 +179,7 @@ module atu_top (
   logic                    cmd_aborted;
   logic [2:0]              pending_op;
   logic                    status_busy;
-  logic [8:0]              status_count;
+  position_t               status_count;
   logic [2:0]              status_result;
   logic                    status_seq;
   logic                    status_cleared;

@@ -18,7 +18,7 @@ module lookup_access
   assign lookup_en = stage.kind.lookup | stage.kind.search;
   assign read_en = stage.kind.read & at_level(stage.path, LEVEL);
   assign write_en = stage.kind.write & at_level(stage.dst, LEVEL);
-  assign read_addr = {stage.path[8 -: LEVEL-2], decision};
-  assign write_addr = stage.dst[8 -: LEVEL-1];
+  assign read_addr = {stage.path[LEVELS-1 -: LEVEL-2], decision};
+  assign write_addr = stage.dst[LEVELS-1 -: LEVEL-1];
 
 endmodule

@@ -32,7 +32,7 @@ module lookup_flop_level
     if (LEVEL == 1) begin : g_root
       assign entry_write[i] = stage_in.kind.write & at_level(stage_in.dst, LEVEL);
     end else begin : g_node
-      assign entry_write[i] = stage_in.kind.write & at_level(stage_in.dst, LEVEL) & (stage_in.dst[8 -: LEVEL-1] == i);
+      assign entry_write[i] = stage_in.kind.write & at_level(stage_in.dst, LEVEL) & (stage_in.dst[LEVELS-1 -: LEVEL-1] == i);
     end
 
     clock_gate u_gate (
@@ -68,12 +68,12 @@ module lookup_flop_level
     .at_or_above (go_right)
   );
 
-  assign decision = forced(stage_in.kind) ? stage_in.path[9-LEVEL] : go_right;
+  assign decision = forced(stage_in.kind) ? stage_in.path[LEVELS-LEVEL] : go_right;
 
   // NEXT STAGE
   always_comb begin
     stage_next = stage_in;
-    stage_next.path[9-LEVEL] = decision;
+    stage_next.path[LEVELS-LEVEL] = decision;
   end
 
   always_ff @(posedge clk) begin

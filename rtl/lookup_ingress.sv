@@ -11,8 +11,8 @@ module lookup_ingress
   input  logic [2:0]  upd_op,
   input  logic        upd_wen,
   input  logic        upd_ren,
-  input  logic [8:0]  upd_dst,
-  input  logic [8:0]  upd_src,
+  input  position_t   upd_dst,
+  input  position_t   upd_src,
   input  logic [3:0]  upd_wtag,
   input  logic [3:0]  upd_rtag,
   input  logic [35:0] upd_data,
@@ -37,8 +37,8 @@ module lookup_ingress
   logic [2:0]  op_q;
   logic        wen_q;
   logic        ren_q;
-  logic [8:0]  dst_q;
-  logic [8:0]  src_q;
+  position_t   dst_q;
+  position_t   src_q;
   logic [3:0]  wtag_q;
   logic [3:0]  rtag_q;
   logic [35:0] data_q;
@@ -52,8 +52,8 @@ module lookup_ingress
   logic        slot_clear;
   logic        slot_read;
   logic [33:0] slot_key;
-  logic [8:0]  slot_path;
-  logic [8:0]  slot_dst;
+  position_t   slot_path;
+  position_t   slot_dst;
   logic [3:0]  slot_wtag;
   logic [3:0]  slot_rtag;
 

@@ -1,4 +1,4 @@
-// Move buffer of ten bound-and-record entries for update slots.
+// Move buffer of bound-and-record entries for update slots.
 module lookup_move_buffer
   import lookup_pkg::*;
 (
@@ -9,7 +9,7 @@ module lookup_move_buffer
   input  logic [1:0]  load_beat,
   input  logic [35:0] load_data,
   input  logic [1:0]  load_permission,  // bit 0 read, bit 1 write
-  input  logic [9:0]  readback_select,
+  input  logic [BUFFER_ENTRIES-1:0] readback_select,
   input  logic [33:0] readback_bound,
   input  record_t     readback_record,
   input  logic [3:0]  bound_tag,
@@ -18,7 +18,7 @@ module lookup_move_buffer
   output record_t     record
 );
 
-  localparam int ENTRIES = 10;
+  localparam int ENTRIES = BUFFER_ENTRIES;
 
   logic [33:0] entry_bound [ENTRIES];
   logic [34:0] entry_length [ENTRIES];
@@ -89,6 +89,6 @@ module lookup_move_buffer
   // CHECKS
   // The checks judge from 500 ns on, after the first reset of every bench has
   // acted, because gate-level runs start from random register values.
-  one_writer: assert property (@(posedge clk) $time < 500 || (!(load_en === 1'b1 && load_tag < 4'd10 && readback_select[load_tag] === 1'b1)));
+  one_writer: assert property (@(posedge clk) $time < 500 || (!(load_en === 1'b1 && load_tag < 4'(ENTRIES) && readback_select[load_tag] === 1'b1)));
 
 endmodule

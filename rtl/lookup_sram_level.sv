@@ -74,8 +74,19 @@ module lookup_sram_level
       .write_data (access_stage.key),
       .read_data  (read_data)
     );
-  end else begin : g_level9
+  end else if (LEVEL == 9) begin : g_level9
     sram_256x34 u_sram (
+      .clk        (clk),
+      .lookup_en  (lookup_en),
+      .read_en    (read_en),
+      .write_en   (write_en),
+      .read_addr  (read_addr),
+      .write_addr (write_addr),
+      .write_data (access_stage.key),
+      .read_data  (read_data)
+    );
+  end else begin : g_level10
+    sram_512x34 u_sram (
       .clk        (clk),
       .lookup_en  (lookup_en),
       .read_en    (read_en),
@@ -104,12 +115,12 @@ module lookup_sram_level
     .at_or_above (go_right)
   );
 
-  assign decision = forced(data_stage.kind) ? data_stage.path[9-LEVEL] : go_right;
+  assign decision = forced(data_stage.kind) ? data_stage.path[LEVELS-LEVEL] : go_right;
 
   // NEXT STAGE
   always_comb begin
     stage_next = data_stage;
-    stage_next.path[9-LEVEL] = decision;
+    stage_next.path[LEVELS-LEVEL] = decision;
   end
 
   always_ff @(posedge clk) begin

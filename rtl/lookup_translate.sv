@@ -11,7 +11,7 @@ module lookup_translate
   output logic [47:0] rsp_addr,
   output logic        rsp_fault,
   output logic [1:0]  rsp_code,
-  output logic [8:0]  upd_rank,
+  output position_t   upd_rank,
   output logic        upd_found,
   output logic        upd_rank_valid,
   output logic [45:0] host_addr,
@@ -32,7 +32,7 @@ module lookup_translate
   logic [1:0]  code;
 
   // CHECKS
-  assign rank_zero = (stage_in.path == 9'd0);
+  assign rank_zero = (stage_in.path == '0);
 
   cla_compare #(
     .WIDTH      (35),
@@ -96,7 +96,7 @@ module lookup_translate
     end
     if (!reset_n) begin
       upd_rank_valid <= 1'b0;
-      upd_rank <= 9'd0;
+      upd_rank <= '0;
       upd_found <= 1'b0;
     end
   end

@@ -1,12 +1,14 @@
 // Two register stages from the update engine to the eight partitions, one copy of the second stage each.
-module update_broadcast (
+module update_broadcast
+  import lookup_pkg::*;
+(
   input  logic             clk,
   input  logic             lookup_rst_n,
   input  logic [2:0]       op,
   input  logic             wen,
   input  logic             ren,
-  input  logic [8:0]       dst,
-  input  logic [8:0]       src,
+  input  position_t        dst,
+  input  position_t        src,
   input  logic [3:0]       wtag,
   input  logic [3:0]       rtag,
   input  logic [35:0]      data,
@@ -15,15 +17,15 @@ module update_broadcast (
   output logic [7:0][2:0]  part_op,
   output logic [7:0]       part_wen,
   output logic [7:0]       part_ren,
-  output logic [7:0][8:0]  part_dst,
-  output logic [7:0][8:0]  part_src,
+  output position_t [7:0]  part_dst,
+  output position_t [7:0]  part_src,
   output logic [7:0][3:0]  part_wtag,
   output logic [7:0][3:0]  part_rtag,
   output logic [7:0][35:0] part_data,
   output logic [7:0]       part_open
 );
 
-  localparam int WIDTH = 69;
+  localparam int WIDTH = 51 + 2 * LEVELS;  // the fields of bundle, two of them positions
 
   logic [WIDTH-1:0]      bundle;
   logic [WIDTH-1:0]      stage1;

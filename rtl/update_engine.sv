@@ -1,5 +1,7 @@
 // Update engine that turns table clears, inserts and deletes into update slots.
-module update_engine (
+module update_engine
+  import lookup_pkg::*;
+(
   input  logic        clk,
   input  logic        core_reset,
   input  logic        run,
@@ -9,21 +11,21 @@ module update_engine (
   input  logic [34:0] cmd_length,
   input  logic [35:0] cmd_target,
   input  logic [1:0]  cmd_perm,
-  input  logic [8:0]  search_rank,   // from u_lookup0 only
+  input  position_t   search_rank,   // from u_lookup0 only
   input  logic        search_found,
   input  logic        search_valid,
   output logic [2:0]  upd_op,
   output logic        upd_wen,
   output logic        upd_ren,
-  output logic [8:0]  upd_dst,
-  output logic [8:0]  upd_src,
+  output position_t   upd_dst,
+  output position_t   upd_src,
   output logic [3:0]  upd_wtag,
   output logic [3:0]  upd_rtag,
   output logic [35:0] upd_data,
   output logic        upd_open,
   output logic        ready,
   output logic        busy,
-  output logic [8:0]  count,
+  output position_t   count,
   output logic [2:0]  result,
   output logic        cleared,
   output logic        clearing
@@ -55,31 +57,31 @@ module update_engine (
   localparam logic [3:0] TAIL      = 4'd8;
   localparam logic [3:0] FINISH    = 4'd9;
 
-  localparam logic [8:0]  TOP_POSITION = 9'd511;
-  localparam logic [3:0]  NEW_TAG      = 4'd9;
-  localparam logic [3:0]  LAST_TAG     = 4'd8;
-  localparam logic [3:0]  PRIME_SLOTS  = 4'd8;
-  localparam logic [4:0]  TAIL_LAST    = 5'd23;   // last slot through every partition
+  localparam position_t   TOP_POSITION = position_t'(DEPTH);
+  localparam logic [3:0]  NEW_TAG      = 4'(BUFFER_ENTRIES - 1);
+  localparam logic [3:0]  LAST_TAG     = 4'(READ_AHEAD);
+  localparam logic [3:0]  PRIME_SLOTS  = 4'(READ_AHEAD);
+  localparam logic [4:0]  TAIL_LAST    = 5'(LATENCY + 8);   // last slot through every partition
   localparam logic [34:0] LENGTH_MAX   = 35'h4_0000_0000;
   localparam logic [36:0] END_MAX      = 37'h10_0000_0000;
 
   logic [3:0]  state;
   logic        insert;
   logic        rest;        // the cycle after a slot, which stays empty
-  logic [8:0]  rank;
+  position_t   rank;
   logic        found;
   logic        rank_arrived;
   logic [36:0] segment_end;
   logic        bad_segment;
   logic [2:0]  decision;
   logic [2:0]  outcome;
-  logic [8:0]  moves;
-  logic [8:0]  step;
-  logic [8:0]  reads_left;
-  logic [8:0]  writes_left;
-  logic [8:0]  read_pos;
-  logic [8:0]  write_pos;
-  logic [8:0]  final_pos;
+  position_t   moves;
+  position_t   step;
+  position_t   reads_left;
+  position_t   writes_left;
+  position_t   read_pos;
+  position_t   write_pos;
+  position_t   final_pos;
   logic [3:0]  read_tag;
   logic [3:0]  write_tag;
   logic [3:0]  next_read_tag;
@@ -91,8 +93,8 @@ module update_engine (
   logic [2:0]  slot_op;
   logic        slot_wen;
   logic        slot_ren;
-  logic [8:0]  slot_dst;
-  logic [8:0]  slot_src;
+  position_t   slot_dst;
+  position_t   slot_src;
   logic [3:0]  slot_wtag;
   logic [3:0]  slot_rtag;
   logic [35:0] slot_data;
@@ -122,14 +124,14 @@ module update_engine (
     if (insert) begin
       if (bad_segment) begin
         decision = RESULT_BAD_SEGMENT;
-      end else if (found && (rank != 9'd0)) begin
+      end else if (found && (rank != '0)) begin
         decision = RESULT_DUPLICATE;
       end else if (count == TOP_POSITION) begin
         decision = RESULT_FULL;
       end else begin
         decision = RESULT_OK;
       end
-    end else if (!found || (rank == 9'd0) || (&cmd_bound)) begin
+    end else if (!found || (rank == '0) || (&cmd_bound)) begin
       decision = RESULT_ABSENT;
     end else begin
       decision = RESULT_OK;
@@ -138,7 +140,7 @@ module update_engine (
 
   // POSITION STEPS
   // An insert walks down from the top of the table, a delete walks up.
-  assign step = insert ? 9'h1FF : 9'd1;
+  assign step = insert ? '1 : position_t'(1);
   assign next_read_tag = (read_tag == LAST_TAG) ? 4'd0 : read_tag + 4'd1;
   assign next_write_tag = (write_tag == LAST_TAG) ? 4'd0 : write_tag + 4'd1;
 
@@ -146,20 +148,20 @@ module update_engine (
   always_ff @(posedge clk) begin
     if (core_reset) begin
       state <= CLEAR;
-      write_pos <= 9'd1;
-      read_pos <= 9'd0;
-      final_pos <= 9'd0;
+      write_pos <= position_t'(1);
+      read_pos <= '0;
+      final_pos <= '0;
       read_tag <= 4'd0;
       write_tag <= 4'd0;
       rest <= 1'b0;
       busy <= 1'b0;
-      count <= 9'd0;
+      count <= '0;
       result <= RESULT_OK;
       cleared <= 1'b1;
     end else begin
       case (state)
         CLEAR: begin
-          write_pos <= write_pos + 9'd1;
+          write_pos <= write_pos + position_t'(1);
           if (write_pos == TOP_POSITION) begin
             state <= IDLE;
           end
@@ -187,10 +189,10 @@ module update_engine (
           rest <= 1'b0;
           if (insert) begin
             read_pos <= count;
-            write_pos <= count + 9'd1;
-            final_pos <= rank + 9'd1;
+            write_pos <= count + position_t'(1);
+            final_pos <= rank + position_t'(1);
           end else begin
-            read_pos <= rank + 9'd1;
+            read_pos <= rank + position_t'(1);
             write_pos <= rank;
             final_pos <= count;
           end
@@ -198,7 +200,7 @@ module update_engine (
             state <= FINISH;
           end else if (insert) begin
             state <= LOAD;
-          end else if (moves == 9'd0) begin
+          end else if (moves == '0) begin
             state <= LAST;
           end else begin
             state <= PRIME;
@@ -207,7 +209,7 @@ module update_engine (
         LOAD: begin
           load_beat <= load_beat + 2'd1;
           if (load_beat == 2'd2) begin
-            if (writes_left == 9'd0) begin
+            if (writes_left == '0) begin
               state <= LAST;
             end else begin
               state <= PRIME;
@@ -218,8 +220,8 @@ module update_engine (
           rest <= !rest;
           if (!rest) begin
             prime_left <= prime_left - 4'd1;
-            if (reads_left != 9'd0) begin
-              reads_left <= reads_left - 9'd1;
+            if (reads_left != '0) begin
+              reads_left <= reads_left - position_t'(1);
               read_pos <= read_pos + step;
               read_tag <= next_read_tag;
             end
@@ -231,15 +233,15 @@ module update_engine (
         SHIFT: begin
           rest <= !rest;
           if (!rest) begin
-            writes_left <= writes_left - 9'd1;
+            writes_left <= writes_left - position_t'(1);
             write_pos <= write_pos + step;
             write_tag <= next_write_tag;
-            if (reads_left != 9'd0) begin
-              reads_left <= reads_left - 9'd1;
+            if (reads_left != '0) begin
+              reads_left <= reads_left - position_t'(1);
               read_pos <= read_pos + step;
               read_tag <= next_read_tag;
             end
-            if (writes_left == 9'd1) begin
+            if (writes_left == position_t'(1)) begin
               state <= LAST;
             end
           end
@@ -263,7 +265,7 @@ module update_engine (
           cleared <= 1'b0;
           result <= outcome;
           if (outcome == RESULT_OK) begin
-            count <= insert ? count + 9'd1 : count - 9'd1;
+            count <= insert ? count + position_t'(1) : count - position_t'(1);
           end
         end
         default: begin
@@ -283,9 +285,10 @@ module update_engine (
     endcase
   end
 
-  // Move k writes its destination from tag k mod 9 and, with ren, reads the
-  // source of move k+8 into tag (k+8) mod 9. The two positions then differ
-  // by 9, so no single-port macro sees two accesses in one slot.
+  // Move k writes its destination from tag k mod (D+1) and, with ren, reads
+  // the source of move k+D into tag (k+D) mod (D+1), D being READ_AHEAD. The
+  // two positions then differ by D+1, an odd number, so no single-port macro
+  // sees two accesses in one slot.
   always_comb begin
     slot_op = OP_NONE;
     slot_wen = 1'b0;
@@ -306,13 +309,13 @@ module update_engine (
       end
       LOAD: begin
         slot_op = OP_LOAD;
-        slot_dst = {7'd0, load_beat};
-        slot_src = {7'd0, cmd_perm};
+        slot_dst = position_t'(load_beat);
+        slot_src = position_t'(cmd_perm);
         slot_wtag = NEW_TAG;
         slot_data = beat_data;
       end
       PRIME: begin
-        if (!rest && (reads_left != 9'd0)) begin
+        if (!rest && (reads_left != '0)) begin
           slot_op = OP_MOVE;
           slot_ren = 1'b1;
         end
@@ -321,7 +324,7 @@ module update_engine (
         if (!rest) begin
           slot_op = OP_MOVE;
           slot_wen = 1'b1;
-          slot_ren = (reads_left != 9'd0);
+          slot_ren = (reads_left != '0);
         end
       end
       LAST: begin
