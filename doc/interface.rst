@@ -8,6 +8,10 @@ with the outcome wherever two requests meet on one address or resource. A
 number given here is given once, and the testbenches and the reference model
 take it from here.
 
+The 1,023-segment derivative is the same unit with a table of twice the size,
+built from the same RTL with ``ATU_DEPTH`` set to 1023. It differs only in the
+widths and figures that this note gives for it.
+
 Clocks and resets
 -----------------
 
@@ -43,7 +47,8 @@ while a reset pin is low.
      - What it does alone
    * - ``rst_n``
      - 64 ``clk`` cycles and 4 ``pclk`` periods; in the 1.2 GHz grade 73
-       ``clk`` cycles and 4 ``pclk`` periods
+       ``clk`` cycles and 4 ``pclk`` periods; in the 1,023-segment derivative
+       66 ``clk`` cycles and 4 ``pclk`` periods
      - Closes every ``port<N>_req_ready`` within 8 ``clk`` cycles, answers
        every request accepted before that, then resets the core logic. An
        update in progress is abandoned and the table is cleared. The APB side
@@ -61,7 +66,9 @@ while a reset pin is low.
 After ``rst_n`` rises, the core clears all 511 positions (511 clear slots at
 one a cycle), then opens the ports. ``port<N>_req_ready`` rises at most 600
 ``clk`` cycles after ``rst_n`` rises. Until then no request is accepted and no
-response is given.
+response is given. In the 1,023-segment derivative the core clears all 1,023
+positions, and ``port<N>_req_ready`` rises at most 1,100 ``clk`` cycles after
+``rst_n`` rises.
 
 Fabric ports
 ------------
@@ -112,15 +119,16 @@ The response channel has no ready: the fabric port takes every response.
 
 In a cycle without ``rsp_valid``, ``rsp_fault`` and ``rsp_code`` are 0.
 Responses come back in request order, exactly 15 ``clk`` cycles after the edge
-that accepted the request. ``req_ready`` is 1 in every cycle except in the
-cycle in which an update slot enters the pipeline, and during reset and the
-table clear. The ports are independent: all eight can be accepted in one
-cycle.
+that accepted the request (17 in the 1,023-segment derivative). ``req_ready``
+is 1 in every cycle except in the cycle in which an update slot enters the
+pipeline, and during reset and the table clear. The ports are independent:
+all eight can be accepted in one cycle.
 
 Translation
 -----------
 
-The table holds up to 511 segments at positions 1 to 511, sorted by bound.
+The table holds up to 511 segments at positions 1 to 511, sorted by bound,
+and in the 1,023-segment derivative up to 1,023 at positions 1 to 1,023.
 Each segment has:
 
 .. list-table::
@@ -288,7 +296,7 @@ Registers
      - RO
      - bit 0 ``busy``, bit 1 ``ready``, bit 2 ``core_reset``, bit 3
        ``cleared``, bits 6 to 4 ``result``, bit 7 ``seq``, bits 24 to 16
-       ``count``
+       ``count`` (bits 25 to 16 in the 1,023-segment derivative)
    * - 0x0C
      - ``CMD``
      - WO
@@ -408,7 +416,8 @@ keeps the bit that the core last reported.
    * - 1
      - ``DUPLICATE``: insert of a bound already present
    * - 2
-     - ``FULL``: insert into a table of 511 segments
+     - ``FULL``: insert into a full table of 511 segments (1,023 in the
+       derivative)
    * - 3
      - ``ABSENT``: delete of a bound not present
    * - 4
@@ -520,11 +529,11 @@ output leaves a register.
      - in
      - ``MOVE``: read ``upd_src`` into move-buffer entry ``upd_rtag``
    * - ``upd_dst``
-     - 9
+     - 9 (10 in the derivative)
      - in
      - Position written; for ``LOAD``, the beat number in bits 1 to 0
    * - ``upd_src``
-     - 9
+     - 9 (10 in the derivative)
      - in
      - Position read
    * - ``upd_wtag``
@@ -545,7 +554,7 @@ output leaves a register.
      - in
      - 1 lets ``req_ready`` rise
    * - ``upd_rank``
-     - 9
+     - 9 (10 in the derivative)
      - out
      - Rank of the last search slot
    * - ``upd_found``
@@ -634,7 +643,8 @@ Update slots
      - no
      - nothing
 
-The move buffer has 10 entries (tags 0 to 9), each a bound and a record.
+The move buffer has 10 entries (tags 0 to 9), each a bound and a record. In
+the 1,023-segment derivative it has 12 (tags 0 to 11).
 Each ``LOAD`` beat writes only its own field of the entry.
 
 The partition's ``rst_n`` drops every request, search and slot in flight, and
@@ -650,10 +660,12 @@ Rules that the sender keeps, and that the partition asserts in simulation:
   in every cycle.
 - In a ``MOVE`` with both enables, ``upd_dst`` and ``upd_src`` differ by an
   odd number, so one is at level 9 and in record macro 1 and the other is not.
+  In the 1,023-segment derivative the odd one is at level 10 and in an odd
+  record macro.
 - An entry is read by a slot only after the slot that loaded it has left the
   pipeline, and is reloaded only after the last slot that reads it has left.
 
 A slot reaches the ingress register two cycles after its beat is taken by the
 partition's input register, and ``req_ready`` is 0 in the cycle before that
 edge. ``upd_rank_valid`` rises 17 cycles after the partition's input register
-takes the search slot.
+takes the search slot (19 in the 1,023-segment derivative).
