@@ -1,10 +1,10 @@
+import bisect
 from dataclasses import dataclass
 from enum import IntEnum
 from typing import NamedTuple
 
 # SIZES
-DEPTH = 511
-LEVELS = 9
+DEPTH = 511  # 1,023 for the derivative
 PAGE_BITS = 34
 TARGET_BITS = 36
 OFFSET_BITS = 12
@@ -12,11 +12,61 @@ EMPTY_BOUND = (1 << PAGE_BITS) - 1
 MAX_LENGTH = 1 << PAGE_BITS
 TARGET_LIMIT = 1 << TARGET_BITS
 
-# UPDATE SCHEDULE
-READ_AHEAD = 8
-MOVE_TAGS = 9
-NEW_TAG = MOVE_TAGS
 SLOT_SPACING = 2
+
+
+class Sizes(NamedTuple):
+    depth: int
+    levels: int
+    read_ahead: int
+    move_tags: int
+    latency: int
+
+    @property
+    def new_tag(self):
+        return self.move_tags
+
+    @property
+    def buffer_entries(self):
+        return self.move_tags + 1
+
+    # Edges after E0 at which the record macros sample the address and a
+    # reading slot loads its move-buffer entry.
+    @property
+    def record_edge(self):
+        return self.latency - 2
+
+    @property
+    def load_edge(self):
+        return self.latency - 1
+
+    # At 1,023 the leaf level and the records are also banked by the level 1
+    # decision, the top position bit.
+    @property
+    def half_banks(self):
+        return self.levels > 9
+
+
+def sizes(depth=DEPTH):
+    """Settings that follow from the table depth.
+
+    The read-ahead is the smallest even D for which a writing slot, entering 2D
+    cycles after the slot that reads its source, takes the bound at its E-1 after
+    the entry was loaded."""
+    if depth not in (511, 1023):
+        raise ValueError(f"table depth {depth} is not built")
+    levels = depth.bit_length()
+    latency = 2 * levels - 3
+    read_ahead = latency // 2 + 1
+    read_ahead += read_ahead % 2
+    return Sizes(depth, levels, read_ahead, read_ahead + 1, latency)
+
+
+DEFAULT = sizes()
+LEVELS = DEFAULT.levels
+READ_AHEAD = DEFAULT.read_ahead
+MOVE_TAGS = DEFAULT.move_tags
+NEW_TAG = DEFAULT.new_tag
 
 
 class Result(IntEnum):
@@ -80,10 +130,10 @@ class Slot(NamedTuple):
     read_move: int = -1  # index of the move whose source is read
 
 
-def level_of(position):
-    """Search level (1 to 9) that holds a position's bound."""
+def level_of(position, levels=LEVELS):
+    """Search level (1 to levels) that holds a position's bound."""
     trailing = (position & -position).bit_length() - 1
-    return LEVELS - trailing
+    return levels - trailing
 
 
 def segment_error(segment):
@@ -97,11 +147,16 @@ def segment_error(segment):
 
 
 class Table:
-    def __init__(self):
-        self.entries = [None] * (DEPTH + 1)
+    def __init__(self, depth=DEPTH):
+        self.sizes = sizes(depth)
+        self.entries = [None] * (depth + 1)
+
+    @property
+    def depth(self):
+        return self.sizes.depth
 
     def copy(self):
-        other = Table()
+        other = Table(self.depth)
         other.entries = list(self.entries)
         return other
 
@@ -117,15 +172,16 @@ class Table:
         return [segment for segment in self.entries[1:] if segment is not None]
 
     def clear(self):
-        self.entries = [None] * (DEPTH + 1)
+        self.entries = [None] * (self.depth + 1)
 
     # SEARCH
 
     def rank(self, page):
         """Walk the implicit tree; on a sorted table this counts the valid bounds not above page."""
+        levels = self.sizes.levels
         rank = 0
-        for level in range(1, LEVELS + 1):
-            position = (rank << (LEVELS + 1 - level)) + (1 << (LEVELS - level))
+        for level in range(1, levels + 1):
+            position = (rank << (levels + 1 - level)) + (1 << (levels - level))
             bound = self.bound(position)
             right = bound != EMPTY_BOUND and page >= bound
             rank = (rank << 1) | right
@@ -160,7 +216,7 @@ class Table:
         if segment_error(segment):
             return Result.BAD_SEGMENT, []
         count = self.count
-        if count == DEPTH:
+        if count == self.depth:
             return Result.FULL, []
         rank, found = self.search(segment.bound)
         if found:
@@ -203,8 +259,12 @@ class Table:
 # SLOT SCHEDULE
 
 
-def slot_schedule(moves, read_ahead=READ_AHEAD, move_tags=MOVE_TAGS):
+def slot_schedule(moves, depth=DEPTH, read_ahead=None, move_tags=None):
     """Slots of one update after its search: read-only slots prime the buffer, then one slot a move."""
+    settings = sizes(depth)
+    read_ahead = settings.read_ahead if read_ahead is None else read_ahead
+    move_tags = settings.move_tags if move_tags is None else move_tags
+    new_tag = settings.new_tag
     reads = [index for index, move in enumerate(moves) if isinstance(move.source, int)]
 
     def read_fields(index):
@@ -224,7 +284,7 @@ def slot_schedule(moves, read_ahead=READ_AHEAD, move_tags=MOVE_TAGS):
         if move.source == EMPTY:
             slots.append(Slot(SlotOp.CLEAR, dst=move.dst, move=index))
         elif move.source == NEW:
-            slots.append(Slot(SlotOp.MOVE, wen=True, dst=move.dst, wtag=NEW_TAG, move=index, **ahead))
+            slots.append(Slot(SlotOp.MOVE, wen=True, dst=move.dst, wtag=new_tag, move=index, **ahead))
         else:
             slots.append(Slot(SlotOp.MOVE, wen=True, dst=move.dst, wtag=index % move_tags, move=index, **ahead))
     return slots
@@ -234,34 +294,41 @@ def slot_schedule(moves, read_ahead=READ_AHEAD, move_tags=MOVE_TAGS):
 #
 # Edges after the slot enters the ingress register (E0) at which a slot touches
 # each memory. A reading slot carries the source bound down the pipeline and
-# loads bound and record into its entry together at E14. A writing slot takes
-# the bound of its entry at E-1 and the record at E13.
+# loads bound and record into its entry together at the load edge (E14 at 511,
+# E16 at 1,023). A writing slot takes the bound of its entry at E-1 and the
+# record at the record edge (E13 or E15).
 
 
 def access_edge(level):
     return level if level <= 5 else 2 * level - 7
 
 
-RECORD_ACCESS_EDGE = 13
-ENTRY_LOAD_EDGE = 14
 BOUND_USE_EDGE = -1
 
 
-def bound_memory(position):
-    level = level_of(position)
-    return f"level{level}" if level > 5 else f"flops{level}"
+def bound_memory(position, settings=DEFAULT):
+    level = level_of(position, settings.levels)
+    if level <= 5:
+        return f"flops{level}"
+    if level == settings.levels and settings.half_banks:
+        return f"level{level}_{position >> (settings.levels - 1)}"
+    return f"level{level}"
 
 
-def record_memory(position):
+def record_memory(position, settings=DEFAULT):
+    if settings.half_banks:
+        return f"record{position >> (settings.levels - 1)}{position & 1}"
     return f"record{position & 1}"
 
 
-def check_slot_timing(slots, spacing=SLOT_SPACING):
+def check_slot_timing(slots, spacing=SLOT_SPACING, depth=DEPTH, load_edge=None):
     """Faults of a slot sequence entering every spacing cycles: two accesses to one memory in one
     edge, or a write from a buffer entry that does not hold the move's value at that edge."""
+    settings = sizes(depth)
+    load_edge = settings.load_edge if load_edge is None else load_edge
     faults = []
     accesses = {}
-    loads = {}  # tag -> list of (edge, move), in edge order
+    loads = {}  # tag -> ([edge], [move]), in edge order
 
     def access(memory, edge, what):
         if memory.startswith("flops"):
@@ -273,22 +340,26 @@ def check_slot_timing(slots, spacing=SLOT_SPACING):
     for number, slot in enumerate(slots):
         start = number * spacing
         if slot.ren:
-            access(bound_memory(slot.src), start + access_edge(level_of(slot.src)), f"slot {number} read {slot.src}")
-            access(record_memory(slot.src), start + RECORD_ACCESS_EDGE, f"slot {number} read {slot.src}")
-            loads.setdefault(slot.rtag, []).append((start + ENTRY_LOAD_EDGE, slot.read_move))
+            level = level_of(slot.src, settings.levels)
+            access(bound_memory(slot.src, settings), start + access_edge(level), f"slot {number} read {slot.src}")
+            access(record_memory(slot.src, settings), start + settings.record_edge, f"slot {number} read {slot.src}")
+            edges, moves = loads.setdefault(slot.rtag, ([], []))
+            edges.append(start + load_edge)
+            moves.append(slot.read_move)
         if slot.wen or slot.op == SlotOp.CLEAR:
-            level = level_of(slot.dst)
-            access(bound_memory(slot.dst), start + access_edge(level), f"slot {number} write {slot.dst}")
-            access(record_memory(slot.dst), start + RECORD_ACCESS_EDGE, f"slot {number} write {slot.dst}")
+            level = level_of(slot.dst, settings.levels)
+            access(bound_memory(slot.dst, settings), start + access_edge(level), f"slot {number} write {slot.dst}")
+            access(record_memory(slot.dst, settings), start + settings.record_edge, f"slot {number} write {slot.dst}")
 
     # An entry read at the edge that reloads it still gives the old value.
     for number, slot in enumerate(slots):
-        if not slot.wen or slot.wtag == NEW_TAG:
+        if not slot.wen or slot.wtag == settings.new_tag:
             continue
         start = number * spacing
-        for half, edge in (("bound", start + BOUND_USE_EDGE), ("record", start + RECORD_ACCESS_EDGE)):
-            earlier = [load for load in loads.get(slot.wtag, []) if load[0] < edge]
-            holder = earlier[-1][1] if earlier else None
+        edges, moves = loads.get(slot.wtag, ([], []))
+        for half, edge in (("bound", start + BOUND_USE_EDGE), ("record", start + settings.record_edge)):
+            earlier = bisect.bisect_left(edges, edge)
+            holder = moves[earlier - 1] if earlier else None
             if holder != slot.move:
                 faults.append(f"slot {number} writes {slot.dst} from tag {slot.wtag} {half} at edge {edge} "
                               f"holding move {holder}, not move {slot.move}")
