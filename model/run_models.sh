@@ -4,7 +4,7 @@ set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
 out=$here/../build/model
-threads=4
+threads=${MODEL_THREADS:-4}
 limit=300
 mkdir -p "$out"
 : > "$out/summary.txt"
@@ -58,11 +58,25 @@ run() {
     fi
 }
 
-# PARTITION PIPELINE
+# PARTITION PIPELINE AT 511
 run slot_pipeline slot_pipeline pass
-run slot_pipeline_even_distance slot_pipeline "single-port macro accessed twice in one cycle" READ_AHEAD 5
-run slot_pipeline_short_read_ahead slot_pipeline "bound written from a buffer entry not loaded for its move" READ_AHEAD 3
-run slot_pipeline_small_buffer slot_pipeline "written from a buffer entry not loaded for its move" MOVE_TAGS 3
+run slot_pipeline_spacing slot_pipeline pass LOOKUPS 0 MAX_GAP 3
+run slot_pipeline_odd_read_ahead slot_pipeline "single-port macro accessed twice in one cycle" READ_AHEAD 9 MOVE_TAGS 10
+run slot_pipeline_short_read_ahead slot_pipeline "bound written from a buffer entry not loaded for its move" READ_AHEAD 6
+run slot_pipeline_small_buffer slot_pipeline "written from a buffer entry not loaded for its move" MOVE_TAGS 7
+
+# PARTITION PIPELINE AT 1,023
+deep="LATENCY 17 LOAD_EDGE 16 READ_AHEAD 10 MOVE_TAGS 11 HALF_BANKS 1"
+run slot_pipeline_1023 slot_pipeline pass $deep
+run slot_pipeline_1023_spacing slot_pipeline pass $deep LOOKUPS 0 MAX_GAP 3
+run slot_pipeline_1023_read_ahead_8 slot_pipeline "bound written from a buffer entry not loaded for its move" $deep READ_AHEAD 8
+run slot_pipeline_1023_odd_read_ahead slot_pipeline "single-port macro accessed twice in one cycle" $deep READ_AHEAD 9 MOVE_TAGS 10
+run slot_pipeline_1023_small_buffer slot_pipeline "written from a buffer entry not loaded for its move" $deep MOVE_TAGS 9
+
+# The same read-ahead of 8 with the buffer checks off writes a stale entry,
+# which the lookups and the final table check must catch on their own.
+run slot_pipeline_1023_stale_lookup slot_pipeline "lookup answered from a mixed table" $deep READ_AHEAD 8 BUFFER_CHECKS 0
+run slot_pipeline_1023_stale_table slot_pipeline "table after the update is the new table" $deep READ_AHEAD 8 BUFFER_CHECKS 0 LOOKUPS 0
 
 # COMMAND CROSSING
 run cmd_crossing cmd_crossing pass
