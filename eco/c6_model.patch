@@ -1,6 +1,6 @@
 --- a/model/README.rst
 +++ b/model/README.rst
-@@ -90,7 +90,9 @@
+@@ -180,7 +180,9 @@
  - a command ends at most once, and ends ``OK`` only with its own result (the
    bundle's result owner is the command),
  - once resets stop, the command port always comes back to ready (a liveness
@@ -11,7 +11,7 @@
  
  Timing facts of the design enter as guards:
  
-@@ -102,6 +104,9 @@
+@@ -192,6 +194,9 @@
  - At least one ``clk`` edge falls between two ``pclk`` edges
    (``CLK_PER_PCLK``). There are 9 or 10 in ``func``.
  
@@ -21,19 +21,19 @@
  The model leaves out the operation and data of a command, the command result
  values other than the owner, the fault-log and counter windows, ``apb_pready``
  timing and refused writes (a refused write changes no state here).
-@@ -114,8 +119,8 @@
- 5-minute limit per run, under ``build/model/``. Each model is then rebuilt with
- one design rule turned off, and the script fails unless that variant reports
- the expected error. It fails on any other outcome, including a missing tool or
--a time-out. The whole script takes about 2 minutes, most of it in the liveness
--pass of the crossing model.
-+a time-out. The whole script takes about 7 minutes, most of it in the liveness
-+passes of the crossing model.
+@@ -205,8 +210,8 @@
+ ``build/model/``. Each model is then rebuilt with one design rule turned off,
+ and the script fails unless that variant reports the expected error. It fails
+ on any other outcome, including a missing tool or a time-out. The pipeline
+-runs take about 5 minutes with 2 threads. The crossing runs take about 2
+-minutes, most of it in the liveness pass.
++runs take about 5 minutes with 2 threads. The crossing runs take about 6
++minutes with 4 threads, most of it in the liveness passes.
  
- .. list-table::
-    :header-rows: 1
-@@ -142,15 +147,31 @@
-      - 8 s
+ The pipeline figures below are from ``MODEL_THREADS=2 make model``. A run that
+ stops at an error reports a slightly different state count each time when it
+@@ -292,15 +297,31 @@
+      - Time
     * - ``cmd_crossing``
       - no error
 -     - 2,470,828
@@ -69,9 +69,9 @@
       - <1 s
  
  Findings
-@@ -169,8 +190,26 @@
- one tag. The earlier estimate of 14 entries assumed that the bound half was
- loaded at the source's level and used at the destination's level.
+@@ -346,8 +367,26 @@
+ buffer checks off, the stale bound lands in position 31 and a lookup of key 60
+ answers from it. Without lookups, the table after the update is wrong.
  
 -The command crossing is correct as built when at least one ``clk`` edge falls
 -between two ``pclk`` edges. With the clocks in any ratio it fails:
@@ -98,7 +98,7 @@
  
  #. ``presetn`` falls. At the next ``pclk`` edge ``P0`` the register file still
     takes a ``CMD`` write, because ``presetn_high`` is still 1 (command 1,
-@@ -199,7 +238,7 @@
+@@ -376,7 +415,7 @@
  The fix, if that is needed, is a status bit that shows both request
  synchronizer flops low, with fresh status requiring it.
  
@@ -170,7 +170,7 @@
    for command: 1..COMMANDS do
 --- a/model/run_models.sh
 +++ b/model/run_models.sh
-@@ -66,5 +66,11 @@
+@@ -80,5 +80,11 @@
  
  # COMMAND CROSSING
  run cmd_crossing cmd_crossing pass
