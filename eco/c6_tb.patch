@@ -19,7 +19,7 @@
      end
    endfunction
  
-@@ -1509,6 +1512,13 @@
+@@ -1504,6 +1507,13 @@
      probe(34'h6001, 12'h2, 1'b1);
      drain_probes();
  
@@ -33,7 +33,7 @@
      sweep_resets(1'b1, 1'b0, 12);
      sweep_cycles(1'b1, 1'b0, 12);
      set_traffic(MODE_IDLE);
-@@ -1605,11 +1615,9 @@
+@@ -1600,11 +1610,9 @@
    endtask
  
    // STATUS LOOP
@@ -47,7 +47,7 @@
    logic [1:0]  loop_taken_seen;
    logic        loop_offer;
    logic [1:0]  loop_presetn;
-@@ -1618,14 +1626,12 @@
+@@ -1613,14 +1621,12 @@
    logic        loop_taken;
    longint      loop_capture_ps;         // last pclk edge that took the bundle
    longint      loop_period_ps;          // from the capture before it
@@ -64,7 +64,7 @@
    end
  
    always @(posedge pclk) begin
-@@ -1637,9 +1643,15 @@
+@@ -1632,9 +1638,15 @@
        loop_now = $realtime;
        loop_period_ps = longint'(loop_now * 1000.0) - loop_capture_ps;
        loop_capture_ps = longint'(loop_now * 1000.0);
@@ -80,7 +80,7 @@
    // TRANSFER CYCLES
    // Edges are counted from the RTL: the request through two clk flops and the
    // accepting edge, start and settling, the acknowledge through two pclk flops,
-@@ -1939,6 +1951,168 @@
+@@ -1934,6 +1946,168 @@
        snapshot_across_reset(core, apb, index);
    endtask
  
@@ -146,9 +146,9 @@
 +      fail($sformatf("STATUS.ready set in the first cycle after %0s", name));
 +    if (core && !data[2])
 +      fail("STATUS.core_reset clear in the first cycle after rst_n");
-+    if (!core && (data[2] || int'(data[24:16]) != table_count[table_now]))
++    if (!core && (data[2] || int'(data[16+:LEVELS]) != table_count[table_now]))
 +      fail($sformatf("STATUS after presetn alone shows core_reset %0d count %0d, table holds %0d", data[2],
-+                     data[24:16], table_count[table_now]));
++                     data[16+:LEVELS], table_count[table_now]));
 +
 +    // CMD refused until two captures after the reset, and after the table clear
 +    // of a core reset, then taken as soon as STATUS shows ready
@@ -249,7 +249,7 @@
    task automatic test_reset_apb();
      segment_t    segment;
      segment_t    second;
-@@ -2056,6 +2230,11 @@
+@@ -2051,6 +2225,11 @@
      delete(34'h18, RESULT_OK);
      delete(34'h10, RESULT_OK);
  
@@ -261,7 +261,7 @@
      sweep_resets(1'b0, 1'b1, 12);
      sweep_cycles(1'b0, 1'b1, 12);
      set_traffic(MODE_IDLE);
-@@ -2098,6 +2277,14 @@
+@@ -2093,6 +2272,14 @@
      #(0.66);
      both_reset_pulse();
      check_after_core_reset();
@@ -276,7 +276,7 @@
      sweep_resets(1'b1, 1'b1, 6);
      sweep_cycles(1'b1, 1'b1, 6);
      set_traffic(MODE_IDLE);
-@@ -2250,3 +2437,4 @@
+@@ -2249,3 +2436,4 @@
    end
  
  endmodule

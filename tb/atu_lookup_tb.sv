@@ -11,11 +11,13 @@ module atu_lookup_tb;
   localparam logic [2:0] OP_CLEAR  = 3'd3;
   localparam logic [2:0] OP_LOAD   = 3'd4;
 
-  localparam int READ_AHEAD    = 8;
-  localparam int MOVE_TAGS     = 9;      // moves use tags 0 to 8 in turn
-  localparam int NEW_TAG       = 9;      // the new segment of an insert
-  localparam int INGRESS_DELAY = 2;      // input register to ingress register
-  localparam int SEARCH_DELAY  = 17;     // input register to upd_rank_valid
+  // The read-ahead is the smallest even count of moves whose writing slot takes
+  // the bound after the reading slot has loaded the entry at E(LATENCY-1).
+  localparam int READ_AHEAD    = 2 * ((LATENCY + 4) / 4);   // 8 or 10
+  localparam int MOVE_TAGS     = READ_AHEAD + 1;            // moves use these tags in turn
+  localparam int NEW_TAG       = READ_AHEAD + 1;            // the new segment of an insert
+  localparam int INGRESS_DELAY = 2;                         // input register to ingress register
+  localparam int SEARCH_DELAY  = INGRESS_DELAY + LATENCY;   // input register to upd_rank_valid
   localparam int RESET_EDGES   = 2;      // rst_n register, then the output registers
   localparam int HISTORY       = 64;
 
@@ -33,13 +35,13 @@ module atu_lookup_tb;
   logic [2:0]  upd_op;
   logic        upd_wen;
   logic        upd_ren;
-  logic [8:0]  upd_dst;
-  logic [8:0]  upd_src;
+  logic [LEVELS-1:0] upd_dst;
+  logic [LEVELS-1:0] upd_src;
   logic [3:0]  upd_wtag;
   logic [3:0]  upd_rtag;
   logic [35:0] upd_data;
   logic        upd_open;
-  logic [8:0]  upd_rank;
+  logic [LEVELS-1:0] upd_rank;
   logic        upd_found;
   logic        upd_rank_valid;
   logic        flt_valid;
@@ -151,8 +153,8 @@ module atu_lookup_tb;
     int          node;
     logic [33:0] bound;
     prefix = 0;
-    for (int level = 1; level <= 9; level++) begin
-      node = prefix * (1 << (10 - level)) + (1 << (9 - level));
+    for (int level = 1; level <= LEVELS; level++) begin
+      node = prefix * (1 << (LEVELS + 1 - level)) + (1 << (LEVELS - level));
       bound = position[node].segment.bound;
       prefix = 2 * prefix + ((bound != EMPTY_BOUND && key >= bound) ? 1 : 0);
     end
@@ -172,8 +174,8 @@ module atu_lookup_tb;
     logic [2:0]  op;
     logic        wen;
     logic        ren;
-    logic [8:0]  dst;
-    logic [8:0]  src;
+    logic [LEVELS-1:0] dst;
+    logic [LEVELS-1:0] src;
     logic [3:0]  wtag;
     logic [3:0]  rtag;
     logic [35:0] data;
@@ -232,13 +234,13 @@ module atu_lookup_tb;
     beat = '0;
     beat.op = OP_LOAD;
     beat.wtag = 4'(tag);
-    beat.dst = 9'(part);
+    beat.dst = LEVELS'(part);
     case (part)
       0: beat.data = 36'(segment.bound);
       1: beat.data = 36'(segment.length);
       default: begin
         beat.data = segment.target;
-        beat.src = {7'b0, segment.write, segment.read};
+        beat.src = LEVELS'({segment.write, segment.read});
       end
     endcase
     push_beat(beat);
@@ -254,10 +256,10 @@ module atu_lookup_tb;
     beat = '0;
     beat.op = OP_MOVE;
     beat.wen = wen;
-    beat.dst = 9'(dst);
+    beat.dst = LEVELS'(dst);
     beat.wtag = 4'(wtag);
     beat.ren = ren;
-    beat.src = 9'(src);
+    beat.src = LEVELS'(src);
     beat.rtag = 4'(rtag);
     return beat;
   endfunction
@@ -266,7 +268,7 @@ module atu_lookup_tb;
     beat_t beat;
     beat = '0;
     beat.op = OP_CLEAR;
-    beat.dst = 9'(dst);
+    beat.dst = LEVELS'(dst);
     return beat;
   endfunction
 
@@ -438,7 +440,7 @@ module atu_lookup_tb;
           search_t search;
           search = searches[0];
           searches.delete(0);
-          if (upd_rank !== 9'(search.rank) || upd_found !== search.found)
+          if (upd_rank !== LEVELS'(search.rank) || upd_found !== search.found)
             fail($sformatf("search gave rank %0d found %b, expected %0d %b", upd_rank, upd_found, search.rank, search.found));
         end
       end else if (upd_rank_valid !== 1'b0) begin
@@ -725,11 +727,11 @@ module atu_lookup_tb;
 
     start_run();
     traffic = 1'b1;
-    fill(510);
+    fill(DEPTH - 1);
     probe_table();
     search_sample(40);
 
-    // insert at 1 into 510 and delete at 1 from 511
+    // insert at 1 into a table one short of full, then delete at 1 from the full table
     segment = make_segment(34'h20, 35'h40, 36'h8_0000_0000, 1'b1, 1'b0);
     insert_at(1, segment);
     if (count != DEPTH)
@@ -894,8 +896,8 @@ module atu_lookup_tb;
     int          node;
 
     patterns = '{34'h1_5555_5555, 34'h2_AAAA_AAAA};
-    for (int level = 9; level >= 1; level--) begin
-      node = 1 << (9 - level);
+    for (int level = LEVELS; level >= 1; level--) begin
+      node = 1 << (LEVELS - level);
       foreach (patterns[k]) begin
         bound = patterns[k];
         segments = {};
@@ -1040,9 +1042,12 @@ module atu_lookup_tb;
     sync_sorted();
   endtask
 
-  // Writes replace the stored word, at every level and in both record macros
+  // Writes replace the stored word, at every level, in every bank and in every
+  // record macro: the first, second and last node of each level, and the two
+  // odd positions beside the middle.
   task automatic test_overwrite();
     int          places [$];
+    int          node;
     segment_t    first;
     segment_t    second;
     segment_t    base;
@@ -1052,7 +1057,16 @@ module atu_lookup_tb;
     start_run();
     traffic = 1'b1;
     fill(DEPTH);
-    places = '{256, 128, 384, 64, 448, 32, 16, 8, 24, 4, 12, 2, 6, 510, 1, 3, 255, 511};
+    for (int level = 1; level <= LEVELS; level++) begin
+      node = 1 << (LEVELS - level);
+      places.push_back(node);
+      if (3 * node < DEPTH + 1 - node)
+        places.push_back(3 * node);
+      if (DEPTH + 1 - node != node)
+        places.push_back(DEPTH + 1 - node);
+    end
+    places.push_back((DEPTH + 1) / 2 - 1);
+    places.push_back((DEPTH + 1) / 2 + 1);
     state = seed_state(seed, 21);
     for (int i = 0; i < places.size(); i++) begin
       at = places[i];

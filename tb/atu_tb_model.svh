@@ -1,6 +1,11 @@
   // TABLE MODEL
+`ifdef ATU_DEPTH
+  localparam int          DEPTH       = `ATU_DEPTH;
+`else
   localparam int          DEPTH       = 511;
-  localparam int          LATENCY     = 15;
+`endif
+  localparam int          LEVELS      = $clog2(DEPTH + 1);   // position bits, 9 or 10
+  localparam int          LATENCY     = 2 * LEVELS - 3;      // 15 or 17
   localparam logic [33:0] EMPTY_BOUND = '1;
   localparam logic [34:0] MAX_LENGTH  = 35'h4_0000_0000;
   localparam logic [36:0] TARGET_TOP  = 37'h10_0000_0000;

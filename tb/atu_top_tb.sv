@@ -37,7 +37,7 @@ module atu_top_tb;
 
   localparam int LOG_DEPTH       = 16;
   localparam int CLOSE_CYCLES    = 8;     // req_ready closes this many clk edges after rst_n falls
-  localparam int OPEN_CYCLES     = 600;   // ports open this many clk edges after rst_n rises
+  localparam int OPEN_CYCLES     = DEPTH > 511 ? 1100 : 600;   // ports open this many clk edges after rst_n rises
   localparam int UPDATE_LIMIT    = 2500;
 
   localparam int MODE_IDLE   = 0;
@@ -622,7 +622,7 @@ module atu_top_tb;
     status.cleared = data[3];
     status.result = int'(data[6:4]);
     status.seq = data[7];
-    status.count = int'(data[24:16]);
+    status.count = int'(data[16+:LEVELS]);
     status_time = apb_end_time;
   endtask
 
@@ -1080,7 +1080,7 @@ module atu_top_tb;
 
     start_run();
     set_traffic(MODE_RANDOM);
-    fill_table(510, 1'b1);
+    fill_table(DEPTH - 1, 1'b1);
 
     // full rate without updates
     wait_clk(20);
@@ -1090,14 +1090,25 @@ module atu_top_tb;
     wait_clk(2000);
     rate_window = 1'b0;
 
-    // insert at 1 into 510 and delete at 1 from 511
+    // insert at 1 into a table one short of full
     first = make_segment(34'h20, 35'h40, 36'h8_0000_0000, 1'b1, 1'b0);
     run_update(OP_INSERT, first, 1'b1, result);
-    if (table_count[table_now] != 511 || table_copy[table_now][1].bound != first.bound)
-      fail("insert at 1 into 510 did not land at position 1");
+    $display("UPDATE insert at 1 into %0d: %0d clk cycles", DEPTH - 1, last_command_cycles);
+    if (table_count[table_now] != DEPTH || table_copy[table_now][1].bound != first.bound)
+      fail($sformatf("insert at 1 into %0d did not land at position 1", DEPTH - 1));
     probe_table();
+
+    // the full table refuses inserts and an absent delete, and takes a delete and an insert at its end
     insert(make_segment(34'h30, 35'h4, 36'h4, 1'b1, 1'b1), RESULT_FULL);
+    insert(make_segment(34'h10, 35'h1, 36'h1, 1'b1, 1'b1), RESULT_FULL);
+    delete(34'h11, RESULT_ABSENT);
+    segment = table_copy[table_now][DEPTH];
+    delete(segment.bound, RESULT_OK);
+    insert(segment, RESULT_OK);
+
+    // delete at 1 from the full table
     run_update(OP_DELETE, first, 1'b1, result);
+    $display("UPDATE delete at 1 from %0d: %0d clk cycles", DEPTH, last_command_cycles);
     probe_table();
 
     // deletes and inserts inside the table
@@ -1229,22 +1240,6 @@ module atu_top_tb;
     drain_probes();
     for (int perm = 0; perm < 4; perm++)
       delete(34'h10_0000 * 34'(perm + 1), RESULT_OK);
-
-    // full table
-    fill_table(DEPTH, 1'b0);
-    if (table_count[table_now] != DEPTH)
-      fail("table did not fill");
-    probe_table();
-    segment = make_segment(34'h10, 35'h1, 36'h1, 1'b1, 1'b1);
-    insert(segment, RESULT_FULL);
-    delete(34'h11, RESULT_ABSENT);
-    segment = table_copy[table_now][DEPTH];
-    delete(segment.bound, RESULT_OK);
-    insert(segment, RESULT_OK);
-    segment = table_copy[table_now][1];
-    delete(segment.bound, RESULT_OK);
-    insert(segment, RESULT_OK);
-    probe_table();
 
     set_traffic(MODE_IDLE);
     drain_ports();
@@ -2217,10 +2212,14 @@ module atu_top_tb;
       port_random[n] = seed_state(seed, 100 + n);
 
     #(0.1);
-    core_reset_ns = 64.0 * clk_period;
+    // The core reset minimum: the close, the drain of LATENCY cycles and the pulses
+    // (9 + LATENCY clk cycles), and the 40 ns of four pclk periods counted in clk cycles
+    core_reset_ns = real'(9 + LATENCY + int'($ceil(40.0 / clk_period - 1.0e-6))) * clk_period;
     if (core_reset_ns < 4.0 * pclk_period)
       core_reset_ns = 4.0 * pclk_period;
     apb_reset_ns = 4.0 * pclk_period;
+    $display("RESET lengths: rst_n %0.3f ns (%0d clk cycles), presetn %0.3f ns, depth %0d, latency %0d",
+             core_reset_ns, int'(core_reset_ns / clk_period + 0.5), apb_reset_ns, DEPTH, LATENCY);
 
     fork
       begin
