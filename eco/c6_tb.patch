@@ -249,7 +249,7 @@
    task automatic test_reset_apb();
      segment_t    segment;
      segment_t    second;
-@@ -2051,6 +2225,11 @@
+@@ -2057,6 +2231,11 @@
      delete(34'h18, RESULT_OK);
      delete(34'h10, RESULT_OK);
  
@@ -261,7 +261,7 @@
      sweep_resets(1'b0, 1'b1, 12);
      sweep_cycles(1'b0, 1'b1, 12);
      set_traffic(MODE_IDLE);
-@@ -2093,6 +2272,14 @@
+@@ -2099,6 +2278,14 @@
      #(0.66);
      both_reset_pulse();
      check_after_core_reset();
@@ -276,7 +276,7 @@
      sweep_resets(1'b1, 1'b1, 6);
      sweep_cycles(1'b1, 1'b1, 6);
      set_traffic(MODE_IDLE);
-@@ -2249,3 +2436,4 @@
+@@ -2255,3 +2442,4 @@
    end
  
  endmodule

@@ -1950,16 +1950,19 @@ module atu_top_tb;
     int          tries;
     int          count_before;
     int          resets_before;
+    int          records_left;
 
     start_run();
     set_traffic(MODE_RANDOM);
     fill_table(6, 1'b0);
     reg_write(REG_CTRL, 32'h1);
 
-    // counters, fault log and table are kept
+    // counters, fault log and table are kept, and the loaded windows read 0
     set_traffic(MODE_IDLE);
     drain_ports();
     snapshot(2, kept);
+    pop_record(record);
+    records_left = record.valid ? record.level : 0;
     set_traffic(MODE_RANDOM);
     stalls_in_window = 0;
     rate_window = 1'b1;
@@ -1989,7 +1992,10 @@ module atu_top_tb;
     expect_read(8'h18, 32'h0, "LENGTH_LO after APB reset");
     expect_read(REG_FLT_INFO, 32'h0, "FLT_INFO after APB reset");
     expect_read(REG_FLT_ADDR_LO, 32'h0, "FLT_ADDR_LO after APB reset");
+    expect_read(REG_FLT_ADDR_HI, 32'h0, "FLT_ADDR_HI after APB reset");
     expect_read(REG_CNT_LOOKUPS, 32'h0, "CNT_LOOKUPS after APB reset");
+    expect_read(REG_CNT_FAULTS, 32'h0, "CNT_FAULTS after APB reset");
+    expect_read(REG_CNT_STALLS, 32'h0, "CNT_STALLS after APB reset");
     expect_read(REG_CNT_DROPPED, 32'h0, "CNT_DROPPED after APB reset");
     wait_command_port(status);
     if (status.count != table_count[table_now])
@@ -2000,7 +2006,7 @@ module atu_top_tb;
     if (later[0] != count_lookups[2] || later[1] != count_faults[2] || later[0] < kept[0])
       fail($sformatf("counters not kept through APB reset: lookups %0d then %0d, expected %0d",
                      kept[0], later[0], count_lookups[2]));
-    if (count_faults.sum() > 0) begin
+    if (records_left > 0) begin
       pop_record(record);
       if (!record.valid)
         fail("fault log lost its records in an APB reset");
@@ -2219,7 +2225,7 @@ module atu_top_tb;
       core_reset_ns = 4.0 * pclk_period;
     apb_reset_ns = 4.0 * pclk_period;
     $display("RESET lengths: rst_n %0.3f ns (%0d clk cycles), presetn %0.3f ns, depth %0d, latency %0d",
-             core_reset_ns, int'(core_reset_ns / clk_period + 0.5), apb_reset_ns, DEPTH, LATENCY);
+             core_reset_ns, int'(core_reset_ns / clk_period), apb_reset_ns, DEPTH, LATENCY);
 
     fork
       begin

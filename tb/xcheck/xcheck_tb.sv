@@ -3,12 +3,19 @@
 
 module xcheck_tb;
 
+`ifdef ATU_DEPTH
+  localparam int POSITIONS         = `ATU_DEPTH;
+`else
+  localparam int POSITIONS         = 511;
+`endif
+  localparam int LEVELS            = $clog2(POSITIONS + 1);
+  localparam int LATENCY           = 2 * LEVELS - 3;
+
   localparam realtime CLK_HALF  = 0.5ns;         // clk, 1.0 GHz
   localparam realtime PCLK_HALF = 5ns;           // pclk, 100 MHz
-  localparam int CORE_RESET_CYCLES = 64;         // rst_n low, which also covers 4 pclk periods
-  localparam int APB_RESET_PERIODS = 4;          // presetn low
-  localparam int CLEAR_CYCLES      = 600;        // req_ready rises within this after rst_n rises
-  localparam int POSITIONS         = 511;
+  localparam int CORE_RESET_CYCLES = 9 + LATENCY + 40;            // rst_n low, with 4 pclk periods
+  localparam int APB_RESET_PERIODS = 4;                           // presetn low
+  localparam int CLEAR_CYCLES      = POSITIONS > 511 ? 1100 : 600; // req_ready rises within this after rst_n rises
   localparam int TRAFFIC_CYCLES    = 200;
 
 `ifdef XCHECK_TOP
@@ -93,13 +100,13 @@ module xcheck_tb;
   logic [2:0]  upd_op = '0;
   logic        upd_wen = 1'b0;
   logic        upd_ren = 1'b0;
-  logic [8:0]  upd_dst = '0;
-  logic [8:0]  upd_src = '0;
+  logic [LEVELS-1:0] upd_dst = '0;
+  logic [LEVELS-1:0] upd_src = '0;
   logic [3:0]  upd_wtag = '0;
   logic [3:0]  upd_rtag = '0;
   logic [35:0] upd_data = '0;
   logic        upd_open = 1'b0;
-  wire  [8:0]  upd_rank;
+  wire  [LEVELS-1:0] upd_rank;
   wire         upd_found;
   wire         upd_rank_valid;
   wire         flt_valid;
@@ -288,11 +295,11 @@ module xcheck_tb;
     for (int position = 1; position <= POSITIONS; position++) begin
       @(negedge clk);
       upd_op = 3'd3;
-      upd_dst = position[8:0];
+      upd_dst = LEVELS'(position);
     end
     @(negedge clk);
     upd_op = 3'd0;
-    repeat (20) @(negedge clk);
+    repeat (LATENCY + 5) @(negedge clk);
     upd_open = 1'b1;
   endtask
 
