@@ -1,6 +1,6 @@
 --- a/tb/atu_top_tb.sv
 +++ b/tb/atu_top_tb.sv
-@@ -218,6 +218,7 @@
+@@ -220,6 +220,7 @@
    int     core_reset_edges;
    int     apb_reset_edges;
    bit     ports_opening = 1'b0;
@@ -8,7 +8,7 @@
    int     open_edges;
    bit     port_open [PORTS];
    int     core_resets;
-@@ -360,8 +361,10 @@
+@@ -365,8 +366,10 @@
          if (!port_open[n])
            fail($sformatf("port %0d not open %0d cycles after rst_n rose", n, OPEN_CYCLES));
        ports_opening = 1'b0;
@@ -19,7 +19,7 @@
      end
    endfunction
  
-@@ -1504,6 +1507,13 @@
+@@ -1510,6 +1513,13 @@
      probe(34'h6001, 12'h2, 1'b1);
      drain_probes();
  
@@ -33,7 +33,7 @@
      sweep_resets(1'b1, 1'b0, 12);
      sweep_cycles(1'b1, 1'b0, 12);
      set_traffic(MODE_IDLE);
-@@ -1600,11 +1610,9 @@
+@@ -1606,11 +1616,9 @@
    endtask
  
    // STATUS LOOP
@@ -47,7 +47,7 @@
    logic [1:0]  loop_taken_seen;
    logic        loop_offer;
    logic [1:0]  loop_presetn;
-@@ -1613,14 +1621,12 @@
+@@ -1619,14 +1627,12 @@
    logic        loop_taken;
    longint      loop_capture_ps;         // last pclk edge that took the bundle
    longint      loop_period_ps;          // from the capture before it
@@ -64,7 +64,7 @@
    end
  
    always @(posedge pclk) begin
-@@ -1632,9 +1638,15 @@
+@@ -1638,9 +1644,15 @@
        loop_now = $realtime;
        loop_period_ps = longint'(loop_now * 1000.0) - loop_capture_ps;
        loop_capture_ps = longint'(loop_now * 1000.0);
@@ -80,7 +80,7 @@
    // TRANSFER CYCLES
    // Edges are counted from the RTL: the request through two clk flops and the
    // accepting edge, start and settling, the acknowledge through two pclk flops,
-@@ -1934,6 +1946,168 @@
+@@ -1940,6 +1952,168 @@
        snapshot_across_reset(core, apb, index);
    endtask
  
@@ -249,7 +249,7 @@
    task automatic test_reset_apb();
      segment_t    segment;
      segment_t    second;
-@@ -2057,6 +2231,11 @@
+@@ -2063,6 +2237,11 @@
      delete(34'h18, RESULT_OK);
      delete(34'h10, RESULT_OK);
  
@@ -261,7 +261,7 @@
      sweep_resets(1'b0, 1'b1, 12);
      sweep_cycles(1'b0, 1'b1, 12);
      set_traffic(MODE_IDLE);
-@@ -2099,6 +2278,14 @@
+@@ -2105,6 +2284,14 @@
      #(0.66);
      both_reset_pulse();
      check_after_core_reset();
@@ -276,7 +276,7 @@
      sweep_resets(1'b1, 1'b1, 6);
      sweep_cycles(1'b1, 1'b1, 6);
      set_traffic(MODE_IDLE);
-@@ -2255,3 +2442,4 @@
+@@ -2261,3 +2448,4 @@
    end
  
  endmodule

@@ -178,6 +178,7 @@ module atu_top_tb;
     logic        write;
     response_t   old_rsp;
     response_t   new_rsp;
+    longint      command;                // the command in flight when it was accepted
   } pending_t;
 
   typedef struct {
@@ -195,6 +196,7 @@ module atu_top_tb;
   longint       port_serial [PORTS];
   bit           port_taken [PORTS];
   bit           port_seen_after [PORTS];
+  longint       command_serial = 0;
   pending_t     pending [PORTS][$];
   logic [45:0]  probe_addr [$];
   logic         probe_write [$];
@@ -286,7 +288,9 @@ module atu_top_tb;
                            n, entry.addr, entry.write, got.fault, got.code, got.addr,
                            entry.old_rsp.fault, entry.old_rsp.code, entry.old_rsp.addr,
                            entry.new_rsp.fault, entry.new_rsp.code, entry.new_rsp.addr));
-          end else if (entry.old_rsp !== entry.new_rsp) begin
+          end else if (entry.old_rsp !== entry.new_rsp && entry.command == command_serial) begin
+            // A request of the last command answered after the next has begun
+            // says nothing about the order of the next one.
             if (got === entry.new_rsp)
               port_seen_after[n] = 1'b1;
             else if (port_seen_after[n])
@@ -319,6 +323,7 @@ module atu_top_tb;
       entry.accepted = edge_count;
       entry.addr = req_addr[n];
       entry.write = req_write[n];
+      entry.command = command_serial;
       entry.old_rsp = table_lookup(table_now, entry.addr, entry.write);
       entry.new_rsp = update_open ? table_lookup(1 - table_now, entry.addr, entry.write) : entry.old_rsp;
       if (judge_ports)
@@ -704,6 +709,7 @@ module atu_top_tb;
 
   function automatic void begin_command();
     table_begin();
+    command_serial++;
     for (int n = 0; n < PORTS; n++)
       port_seen_after[n] = 1'b0;
   endfunction
