@@ -9,7 +9,12 @@ the RTL freeze, and is fixed in release 1.1. C7 to C10 come from an independent
 reading of the 1.1 fix against the specification and from
 the crossing model. C11 to C19 come from an independent reading of the plan of
 the 1.2 GHz grade (plan, section Speed grade 1.2 GHz) against the requirements,
-with its budgets recomputed, before the grade's layouts were signed off.
+with its budgets recomputed, before the grade's layouts were signed off. D1 to
+D5 come from an independent reading of the plan of the 1,023-segment derivative
+(plan, section Derivative 1.3) against the requirements and the derivative's
+targets, with its budgets recomputed, held while the RTL was first made
+depth-settable and before the derivative's first placement. D6 to D8 are the
+cases that follow the depth, worked in the same section.
 
 .. list-table::
    :header-rows: 1
@@ -260,11 +265,11 @@ with its budgets recomputed, before the grade's layouts were signed off.
        ns) that the plan derives.
      - medium
      - The grade's minimum is 73 ``clk`` cycles and 4 ``pclk`` periods
-       (plan and Interface). The bench is not changed with the grade and
-       still holds ``rst_n`` for 64 cycles, 53.3 ns at the grade's period.
-     - The grade's benches at 0.833 ns pass all six top runs with the
-       shorter pulse; no run holds the pin at exactly 73 cycles (listed in
-       ``tb/README.rst``).
+       (plan and Interface). Since the derivative's work the benches take
+       the reset length from the period and hold ``rst_n`` for exactly 73
+       cycles (60.8 ns) at 0.833 ns.
+     - The grade's top bench at 0.833 ns: all six runs pass with the pulse
+       at the grade's minimum.
    * - C13
      - The partition's scan ports sat in the 420 ps spine group. A chain
        tail could then reach the partition pin 383 ps after the edge, and
@@ -323,3 +328,92 @@ with its budgets recomputed, before the grade's layouts were signed off.
        Interface document the grade's clock and reset.
      - None beyond the documents; the figures were recomputed in the
        review.
+   * - D1
+     - The plan's first partition outline (156 x 123 um) put all eleven
+       macros in one row. Every macro has its pins on one edge and a channel
+       serves two facing edges, so the row needs 127.5 um of macros and six
+       channels, 175.5 um with 8 um channels, in a core 155 um wide.
+     - medium
+     - Three groups: the record pairs at the side edges with a 6 um pin
+       channel, levels 6 to 8 in the strip under the west records, level 9
+       and the two level 10 banks in the bay. The outline is 157.248 x 124.2
+       um from the placed cell area.
+     - The derivative's floorplan script stops if level 9 would stand under
+       the records; ``make deep-floorplan`` on the placed partition (51.8%,
+       macros inside the core and not overlapping).
+   * - D2
+     - At 6% of the larger outline and 44 um high, the keep-out is 306 um
+       wide and ends 7.8 um short of partition 1's east edge, so about 115 of
+       its 171 spine-side pins open onto the north gap (partition 5 the same
+       in the south), against the rule that only partitions 0 and 4 use the
+       gaps.
+     - medium
+     - The keep-out height is a setting of the top script (44 um by
+       default), 52.38 um for the derivative: 261 um wide, ending west of
+       the spine-side pins of partitions 1 and 5.
+     - Gap check on the derivative's placed top: 235 and 188 nets at the
+       fullest cuts, limit 340, from partitions 0 and 4 and the APB bus.
+   * - D3
+     - The top's own share taken as its reading less the partition's is a
+       difference of two maxima at different places, so it can pass while
+       the top's own drop is over 1.5%. Worked further, the top's run holds
+       no cell of a partition (one voltage for each partition instance, and
+       the abstract's supply pins are its M6 straps), so the top's reading
+       is already its own share, and the locked 3.0% on it would allow twice
+       the requirement's share.
+     - medium
+     - ``flow/ir_share.py`` holds each level's reading to 1.5% and their
+       sum, which bounds the drop through both levels, to 3%. The locked
+       3.0% of ``atu_top_deep`` stays and is listed in ``signoff/pending``
+       as a limit that misstates the requirement. The documents give each
+       level its reading as its share.
+     - ``make ir-share`` and ``make deep-ir-share`` on the sign-off reports;
+       ``make ir-share-bad``, where a top reading of 1.9% (under 3.0%) must
+       fail.
+   * - D4
+     - The spine and gap figures of the first outline did not follow from
+       it: 156 - 123 gives a 73.1 um spine and 14.5 um gaps, not 75 and
+       15.5, and a gap load of 33%, not 31%.
+     - low
+     - The plan gives the figures of the built top: a 73.15 um spine,
+       10.4 um gaps beside the 52.38 um keep-out, 340 nets allowed.
+     - Gap check on the derivative's placed top.
+   * - D5
+     - The longest trunk path ends at partition 3's pin half the spine's
+       height from the spine centre, not 20 um from it: about 525 um, 220 to
+       280 ps, and an insertion near 490 ps rather than 450 ps.
+     - low
+     - Corrected in the plan.
+     - Flat insertion and skew of the derivative (``make deep-own``).
+   * - D6
+     - At 1,023 the read buffer entry is loaded at E16. With the 511
+       read-ahead of 8 moves, the slot writing 1,023 during an insert at 1
+       into 1,022 takes its bound at the loading slot's E15, one edge before
+       the load, and moves a stale bound.
+     - high
+     - Read-ahead 10 (even, and 2D - 1 > 16), 11 cycling buffer entries and
+       one for the new segment, 10 read-only slots.
+     - ``make model``: the slot-pipeline model passes at 511 (D 8, load E14)
+       and at 1,023 (D 10, load E16) and must fail at 1,023 with D 8, which
+       it does ("bound written from a buffer entry not loaded for its
+       move"); the reference model's tests at both depths; the benches'
+       buffer and single-access assertions at 1,023.
+   * - D7
+     - After a core reset the 1,023 table takes 1,023 clear slots, so the
+       ports open 1,051 cycles after ``rst_n`` rises, past the 600-cycle
+       window of the Interface document.
+     - medium
+     - The Interface document gives 1,100 cycles for the derivative, and
+       the benches take the window from the depth.
+     - The derivative's top bench, reset runs (ports open within the window
+       after every core reset).
+   * - D8
+     - The core reset's drain is the latency, so at 1,023 the minimum is 26
+       ``clk`` cycles plus 4 ``pclk`` periods, 66 cycles at 1.0 ns, not 64.
+       The benches held 64 cycles at every period and depth.
+     - medium
+     - The plan and the Interface document give 66 cycles for the
+       derivative. The benches hold ``rst_n`` for exactly 9 plus the latency
+       plus 40 ns of cycles: 64 at 511 and 1.0 ns, 73 for the 1.2 GHz grade,
+       66 for the derivative.
+     - The reset runs of every build's benches at their own minimum.
