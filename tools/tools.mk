@@ -9,4 +9,7 @@ EQUIV = eqcheck --config
 
 export SYNTH PNR SIM EQUIV THREADS
 
+# The C6 test of the top bench on the RTL with the scan cell models, four simulator threads.
+C6_SIM = $(SIM) -nospecify --threads 4 --build-threads 4 --top atu_top_tb
+
 include tools/equiv.mk
