@@ -169,19 +169,21 @@ eco-model-compare: eco-final eco-views
 # (eco/c6_check.patch): it must pass on the patched RTL, and must fail on the 1.0 RTL with
 # only the assertion added. The bad case runs in CI.
 ECO_C6_BUILD := $(ECO_BUILD)/c6
-ECO_C6_SIM = $(SIM) -nospecify --threads 4 --build-threads 4 --top atu_top_tb +incdir+$(ECO_SRC)/tb \
-	$(SCAN_MODELS)
+ECO_C6_SIM = $(C6_SIM) +incdir+$(ECO_SRC)/tb $(SCAN_MODELS)
 ECO_C6_RTL_10 = $(patsubst rtl/%,$(ECO_C6_BUILD)/rtl/%,$(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/*.sv))))
 
+# The cell models are named in a file read after this one, so the prerequisites are expanded
+# a second time, once every file is read.
 .PHONY: eco-c6 eco-c6-bad
-eco-c6: eco-src $(SCAN_CELLS)
+.SECONDEXPANSION:
+eco-c6: eco-src $$(SCAN_CELLS)
 	@mkdir -p $(ECO_C6_BUILD)
 	$(ECO_C6_SIM) $(ECO_RTL) $(ECO_SRC)/tb/atu_top_tb.sv +test=reset_core +seed=1 \
 		> $(ECO_C6_BUILD)/reset_core_1.1.log 2>&1; status=$$?; \
 		grep -E '^BENCH' $(ECO_C6_BUILD)/reset_core_1.1.log | tail -2; \
 		[ $$status -eq 0 ] && tail -1 $(ECO_C6_BUILD)/reset_core_1.1.log | grep -q '^BENCH PASS'
 
-eco-c6-bad: eco-src $(SCAN_CELLS)
+eco-c6-bad: eco-src $$(SCAN_CELLS)
 	rm -rf $(ECO_C6_BUILD)/rtl
 	@mkdir -p $(ECO_C6_BUILD)
 	cp -r rtl $(ECO_C6_BUILD)/
