@@ -4,6 +4,7 @@ LOOKUP_SYNTH := $(BUILD)/synth/atu_lookup
 LOOKUP_SDC := constraints/atu_lookup_func.sdc
 LOOKUP_MACROS := fakeram_32x46 fakeram7_64x21 fakeram7_128x64 fakeram7_256x34 fakeram_256x128
 LOOKUP_VT ?= LVT RVT
+LOOKUP_FLOORPLAN ?= flow/lookup/floorplan.tcl
 
 RTL_PACKAGES = $(sort $(wildcard rtl/*_pkg.sv))
 LOOKUP_RTL = $(RTL_PACKAGES) rtl/atu_lookup.sv rtl/clock_gate.sv \
@@ -30,11 +31,11 @@ LOOKUP_STAGE_ENV = LOOKUP_BUILD=$(LOOKUP_BUILD) LOOKUP_NETLIST=$(LOOKUP_SYNTH)/n
 lookup-floorplan: $(LOOKUP_BUILD)/floorplan.odb
 lookup-pdn: $(LOOKUP_BUILD)/pdn.odb
 
-$(LOOKUP_BUILD)/floorplan.sum: $(LOOKUP_SYNTH)/netlist.v $(LOOKUP_SDC) flow/lookup/floorplan.tcl flow/lookup/libraries.tcl flow/scan/swap.tcl FORCE
+$(LOOKUP_BUILD)/floorplan.sum: $(LOOKUP_SYNTH)/netlist.v $(LOOKUP_SDC) $(LOOKUP_FLOORPLAN) flow/lookup/libraries.tcl flow/scan/swap.tcl FORCE
 	$(call update_sum)
 
 $(LOOKUP_BUILD)/floorplan.odb: $(LOOKUP_BUILD)/floorplan.sum
-	$(LOOKUP_STAGE_ENV) $(PNR) flow/lookup/floorplan.tcl > $(LOOKUP_BUILD)/floorplan.log 2>&1 \
+	$(LOOKUP_STAGE_ENV) $(PNR) $(LOOKUP_FLOORPLAN) > $(LOOKUP_BUILD)/floorplan.log 2>&1 \
 		|| { tail -30 $(LOOKUP_BUILD)/floorplan.log; exit 1; }
 
 $(LOOKUP_BUILD)/pdn.sum: $(LOOKUP_BUILD)/floorplan.odb flow/lookup/pdn.tcl flow/supply_vias.tcl FORCE
