@@ -28,7 +28,12 @@ set part_h [um [$lookup getHeight]]
 set margin 8.064                              ;# die edge to partition, port buffers
 set channel 10.08                             ;# between partition columns
 set gap 10.0                                  ;# routing gap above and below the keep-out
+# A larger unit takes a taller keep-out (TOP_KEEPOUT_HEIGHT), so that its width still leaves
+# the second column's spine-side pins east of it.
 set keepout_h 44.0
+if {[info exists ::env(TOP_KEEPOUT_HEIGHT)]} {
+  set keepout_h $::env(TOP_KEEPOUT_HEIGHT)
+}
 
 set die_w [expr {2 * $margin + 4 * $part_w + 3 * $channel}]
 set spine [expr {$keepout_h + 2 * $gap}]
