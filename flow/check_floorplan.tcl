@@ -17,9 +17,13 @@ proc um {value} {
 }
 
 # OUTLINE
-# The plan's outline, to within one site and one row.
+# The plan's outline, to within one site and one row. A derivative gives its own in
+# CHECK_OUTLINE (width and height in um).
 set target_width 126.144
 set target_height 93.96
+if {[info exists ::env(CHECK_OUTLINE)]} {
+    lassign $::env(CHECK_OUTLINE) target_width target_height
+}
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set width [um [$die dx]]

@@ -20,9 +20,14 @@ foreach macro $macros {
         }
     }
 }
+# Seven SRAMs a partition at 511 entries; a derivative gives its own count in CLOCK_SRAMS.
+set expected_srams 56
+if {[info exists ::env(CLOCK_SRAMS)]} {
+    set expected_srams $::env(CLOCK_SRAMS)
+}
 puts "clock sinks: [dict size $sinks], of them [llength $macros] SRAM clock pins"
-if {[llength $macros] != 56} {
-    puts "FAIL [llength $macros] SRAMs found, 56 expected"
+if {[llength $macros] != $expected_srams} {
+    puts "FAIL [llength $macros] SRAMs found, $expected_srams expected"
     exit 1
 }
 
