@@ -81,14 +81,15 @@ foreach bank {0 1 2 3} {
     lappend records [macro fakeram_256x128 "u_record\\.g_macro\\\[$bank\\\]"]
 }
 
-# Records stand flush with the north edge, two at each side edge, with pins facing east on the
+# Records stand against the north edge, two at each side edge, with pins facing east on the
 # west pair and west on the east pair. The lower half of the table (banks 0 and 1) is on the
 # west. The outer macro of each pair keeps a pin channel between it and the inner one. Turned
 # upside down, they have their address pins at their foot, near the level 10 compare that forms
 # the rank, and their read data near the north edge and the response pins.
 set record_width [macro_width fakeram_256x128]
 set record_channel 6.048
-set record_y [snap_down [expr {$core_top - 84.0}] $grid_y]
+# Turned over, a macro's M4 pins meet their tracks half a grid step off the grid.
+set record_y [expr {[snap_down [expr {$core_top - 84.0 - $grid_y / 2}] $grid_y] + $grid_y / 2}]
 set x $core_left
 foreach name [lrange $records 0 1] {
     place_macro -macro_name $name -location [list $x $record_y] -orientation R180
@@ -151,7 +152,7 @@ foreach bterm [$block getBTerms] {
         lappend spine_pins $name
     }
 }
-set spine_span 26.0
+set spine_span 24.0
 set fabric_start [expr {$bay_west + 4.0}]
 set fabric_end [expr {$bay_east - 4.0}]
 set spine_pins_start [expr {$core_right - $spine_span}]
