@@ -5,10 +5,10 @@
 # configurations of the derivative give the same figures as [[mode]] vars, and must change with
 # them.
 DEEP_DEFINES := ATU_DEPTH=1023
-DEEP_SPINE_BUDGET_PS := 500
+DEEP_SPINE_BUDGET_PS := 560
 DEEP_PARTITION_SCAN_BUDGET_PS := 500
 DEEP_SCAN_BUDGET_PS := 200
-DEEP_KEEPOUT_HEIGHT := 52.0
+DEEP_KEEPOUT_HEIGHT := 52.38
 DEEP_OUTLINE := 157.248 124.2
 DEEP_SRAMS := 88
 DEEP_LOOKUP_VT := LVT RVT
