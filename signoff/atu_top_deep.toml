@@ -1,0 +1,122 @@
+include = ["signoff/atu_top_deep.limits.toml", "signoff/atu_top_deep.power.toml"]
+design = "designs/atu_top_deep.json"
+
+[files]
+synth = "build/synth/atu_top_deep/netlist.v"
+def = "build/top_deep/final.def"
+gds = "build/top_deep/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/atu_top_func.sdc"]
+vars = { SCAN_INPUT_BUDGET_PS = "200", SCAN_OUTPUT_BUDGET_PS = "200" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/atu_top_shift.sdc"]
+
+# OTHER PORT BUDGETS
+# Scan data moves only in shift mode, at the 100 MHz of the requirements, and the chains of the
+# west partitions cross the 675 um die to the scan pins on the east end of the spine. In func
+# mode the scan ports stay timed against their clock with 200 ps outside the unit, as in the
+# 1.2 GHz grade: with the fabric budgets the first routed pass missed by 16.8 ps at a scan output
+# (runs/2026-12-24-deep-first-pass.rst).
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# PARTITION
+[[macro]]
+name = "atu_lookup"
+lef = "build/lookup_deep/atu_lookup.lef"
+gds = "build/lookup_deep/final.gds"
+lib = { slow = "build/lookup_deep/atu_lookup_SS.lib", typical = "build/lookup_deep/atu_lookup_TT.lib", fast = "build/lookup_deep/atu_lookup_FF.lib" }
+report = "build/signoff/atu_lookup_deep/report.json"
+
+# MEMORIES INSIDE THE PARTITION
+# The kit's views with the clock energy of the power plan (flow/sram_power.py); timing as the kit's.
+[[macro]]
+name = "fakeram_32x46"
+model = ["tb/macros/fakeram_32x46.sv"]
+lib = { slow = "build/kit/fakeram_32x46.lib", typical = "build/kit/fakeram_32x46.lib", fast = "build/kit/fakeram_32x46.lib" }
+
+[[macro]]
+name = "fakeram7_64x21"
+model = ["tb/macros/fakeram7_64x21.sv"]
+lib = { slow = "build/kit/fakeram7_64x21.lib", typical = "build/kit/fakeram7_64x21.lib", fast = "build/kit/fakeram7_64x21.lib" }
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.sv"]
+lib = { slow = "build/kit/fakeram7_128x64.lib", typical = "build/kit/fakeram7_128x64.lib", fast = "build/kit/fakeram7_128x64.lib" }
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["tb/macros/fakeram7_256x34.sv"]
+lib = { slow = "build/kit/fakeram7_256x34.lib", typical = "build/kit/fakeram7_256x34.lib", fast = "build/kit/fakeram7_256x34.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+lib = { slow = "build/kit/fakeram_256x128.lib", typical = "build/kit/fakeram_256x128.lib", fast = "build/kit/fakeram_256x128.lib" }
+
+# RESETS AND CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "both reset pins are asynchronous and enter through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cmd_crossing.request", "u_cmd_crossing.ack", "u_status_crossing.offer", "u_status_crossing.taken", "u_core_reset_seq.core_reset_flag", "u_fault_log.nonempty"]
+reason = "handshake levels and status flags, each through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cmd_crossing.hold_op", "u_cmd_crossing.hold_seq", "u_cmd_crossing.hold_port", "u_cmd_crossing.hold_perm", "u_cmd_crossing.hold_bound", "u_cmd_crossing.hold_length", "u_cmd_crossing.hold_target"]
+reason = "command fields held stable while the request is high; the core loads them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_crossing.held"]
+reason = "status bundle held while it is offered; the APB side loads it on the synchronized offer"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement"
+
+# GENERATED FILES
+[[rebuilt]]
+committed = "signoff/atu_top_deep.power.toml"
+built = "build/top_deep/power_sources_deep.toml"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the registers are 32-bit words, so the two byte-address bits are ignored as the interface states"
