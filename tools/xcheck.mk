@@ -4,7 +4,9 @@
 XCHECK_BUILD := $(OWN_BUILD)/xcheck
 XCHECK_TOP_NETLIST ?= $(TOP_NETLIST)
 XCHECK_MODELS = $(SCAN_CELLS) $(sort $(wildcard tb/macros/*.sv))
-XCHECK_SIM = $(SIM) -nospecify --threads $(THREADS) --build-threads $(THREADS) --top xcheck_tb
+# XCHECK_DEFINES carries a derivative's table depth to the testbench, as +define+ATU_DEPTH=1023.
+XCHECK_DEFINES ?=
+XCHECK_SIM = $(SIM) -nospecify --threads $(THREADS) --build-threads $(THREADS) --top xcheck_tb $(XCHECK_DEFINES)
 
 # $(1) run name, $(2) extra options, $(3) netlists
 define xcheck_run
