@@ -39,6 +39,15 @@ signoff: lookup-final lookup-abstract top-final sram-power eco-final eco-synth f
 		eco-checks eco-equiv eco-c6 eco-c6-bad eco-model-compare handoff \
 		fast-checks fast-equiv fast-handoff
 
+# DERIVATIVE 1.3
+# The 1,023-segment unit (flow/deep.mk): both levels to GDS, the sign-off command on each,
+# partition first, then the project's own checks of the derivative.
+.PHONY: deep-signoff
+deep-signoff: deep-all sram-power
+	signoff run signoff/atu_lookup_deep.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/atu_top_deep.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) deep-checks
+
 # SCAN SHIFT ON THE ROUTED NETLISTS
 # The same shift simulation as on the placed netlists, with the tree and repair buffers in.
 .PHONY: scan-final

@@ -67,7 +67,7 @@ deep-own: deep-all
 
 # Four-state reset of the synthesized and routed netlists
 deep-xcheck: deep-all
-	$(DEEP_ENV) $(MAKE) xcheck $(DEEP_TOP_VARS) $(DEEP_OWN_VARS)
+	$(DEEP_ENV) $(MAKE) xcheck $(DEEP_TOP_VARS) $(DEEP_OWN_VARS) XCHECK_DEFINES=+define+$(DEEP_DEFINES)
 
 deep-scan: deep-all
 	$(MAKE) scan $(DEEP_TOP_VARS) $(DEEP_SCAN_VARS)
