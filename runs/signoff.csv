@@ -11,6 +11,18 @@ atu_lookup,setup_slack_ns,0.186264
 atu_lookup,synth_cells,10802
 atu_lookup,timed_endpoints,18234
 atu_lookup,wire_length_um,110295
+atu_lookup_deep,cell_area_um2,2880.6
+atu_lookup_deep,core_area_um2,19254
+atu_lookup_deep,die_area_um2,19530.2
+atu_lookup_deep,excepted_endpoints,0
+atu_lookup_deep,exceptions,2
+atu_lookup_deep,hold_slack_ns,0.015376
+atu_lookup_deep,period_ns,1
+atu_lookup_deep,power_mw,29.0108
+atu_lookup_deep,setup_slack_ns,0.170263
+atu_lookup_deep,synth_cells,12419
+atu_lookup_deep,timed_endpoints,20816
+atu_lookup_deep,wire_length_um,152732
 atu_lookup_fast,cell_area_um2,2489.59
 atu_lookup_fast,core_area_um2,11636
 atu_lookup_fast,die_area_um2,11852.5
