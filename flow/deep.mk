@@ -85,3 +85,52 @@ deep-vt-share: deep-all
 	python3 flow/check_vt_share.py $(DEEP_LOOKUP_BUILD)/final.def
 	python3 flow/check_vt_share.py $(DEEP_TOP_BUILD)/final.def
 	python3 flow/check_vt_share.py $(DEEP_LOOKUP_BUILD)/final.def:8 $(DEEP_TOP_BUILD)/final.def
+
+# HAND-OFF VIEWS
+# Both levels of the derivative, in a folder of their own beside the released hand-offs. The
+# sign-off reports of both levels must exist, since their DRC and LVS go into the folder.
+DEEP_HANDOFF := $(BUILD)/handoff_deep
+DEEP_TOP_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TOP_RESULTS=$(DEEP_TOP_BUILD) TOP_SDC=constraints/atu_top_func.sdc \
+	LOOKUP_LEF=$(DEEP_TOP_BUILD)/atu_lookup.lef LOOKUP_VIEWS=$(DEEP_LOOKUP_BUILD) LOOKUP_GDS=$(DEEP_LOOKUP_BUILD)/final.gds \
+	TOP_TOOL_SCRIPTS=tools/net_layers.tcl
+
+.PHONY: deep-views deep-handoff
+deep-views: deep-all
+	$(DEEP_ENV) $(MAKE) top-views $(DEEP_TOP_VARS)
+
+deep-handoff: deep-all deep-views deep-rules
+	rm -rf $(DEEP_HANDOFF)
+	@mkdir -p $(DEEP_HANDOFF)/atu_lookup $(DEEP_HANDOFF)/atu_top
+	cp $(DEEP_LOOKUP_BUILD)/final.gds $(DEEP_HANDOFF)/atu_lookup/atu_lookup.gds
+	cp $(DEEP_LOOKUP_BUILD)/atu_lookup.lef $(DEEP_LOOKUP_BUILD)/atu_lookup_SS.lib $(DEEP_LOOKUP_BUILD)/atu_lookup_TT.lib \
+		$(DEEP_LOOKUP_BUILD)/atu_lookup_FF.lib $(DEEP_HANDOFF)/atu_lookup/
+	cp $(DEEP_LOOKUP_BUILD)/final.v $(DEEP_HANDOFF)/atu_lookup/atu_lookup.v
+	cp $(DEEP_LOOKUP_BUILD)/final.spef $(DEEP_HANDOFF)/atu_lookup/atu_lookup.spef
+	cp $(DEEP_TOP_BUILD)/final.gds $(DEEP_HANDOFF)/atu_top/atu_top.gds
+	cp $(foreach corner,SS TT FF,$(DEEP_TOP_BUILD)/atu_top_$(corner).lib) $(DEEP_HANDOFF)/atu_top/
+	cp $(DEEP_TOP_BUILD)/final.v $(DEEP_HANDOFF)/atu_top/atu_top.v
+	cp $(DEEP_TOP_BUILD)/final.spef $(DEEP_HANDOFF)/atu_top/atu_top.spef
+	LOOKUP_DB=$(DEEP_TOP_BUILD)/final.odb LOOKUP_LEF=$(DEEP_HANDOFF)/atu_top/atu_top.lef $(PNR) flow/top/abstract.tcl \
+		> $(DEEP_HANDOFF)/atu_top/abstract.log 2>&1 || { tail -20 $(DEEP_HANDOFF)/atu_top/abstract.log; exit 1; }
+	for mode in func shift; do \
+		$(DEEP_ENV) HANDOFF_LEVEL=lookup HANDOFF_SDC=constraints/atu_lookup_$$mode.sdc \
+			HANDOFF_OUT=$(DEEP_HANDOFF)/atu_lookup/atu_lookup_$$mode.sdc LOOKUP_BUILD=$(DEEP_LOOKUP_BUILD) \
+			LOOKUP_SDC=constraints/atu_lookup_func.sdc LOOKUP_NET_LAYERS=tools/net_layers.tcl \
+			$(PNR) flow/handoff_sdc.tcl > $(DEEP_HANDOFF)/atu_lookup/sdc_$$mode.log 2>&1 \
+			|| { tail -20 $(DEEP_HANDOFF)/atu_lookup/sdc_$$mode.log; exit 1; }; \
+		$(DEEP_ENV) HANDOFF_LEVEL=top HANDOFF_SDC=constraints/atu_top_$$mode.sdc \
+			HANDOFF_OUT=$(DEEP_HANDOFF)/atu_top/atu_top_$$mode.sdc $(DEEP_TOP_ENV) \
+			$(PNR) flow/handoff_sdc.tcl > $(DEEP_HANDOFF)/atu_top/sdc_$$mode.log 2>&1 \
+			|| { tail -20 $(DEEP_HANDOFF)/atu_top/sdc_$$mode.log; exit 1; }; \
+	done
+	python3 flow/handoff_reports.py $(DEEP_HANDOFF) \
+		--level atu_lookup $(HANDOFF_SIGNOFF)/atu_lookup_deep $(DEEP_LOOKUP_BUILD)/rules.log \
+		--level atu_top $(HANDOFF_SIGNOFF)/atu_top_deep $(DEEP_TOP_BUILD)/rules.log
+	commit=$$(git rev-parse HEAD); \
+		if [ -n "$$(git status --porcelain --untracked-files=no)" ]; then commit=$$commit-dirty; fi; \
+		{ echo "Derivative 1.3 of the range translation unit, the 1,023-segment table at 1.0 GHz"; \
+		echo "Commit $$commit"; \
+		echo "atu_lookup and atu_top are the 1.1 RTL built at ATU_DEPTH=1023, in their own outlines and pins."; } \
+		> $(DEEP_HANDOFF)/RELEASE
+	@cat $(DEEP_HANDOFF)/RELEASE
+	@ls -l $(DEEP_HANDOFF)/atu_lookup $(DEEP_HANDOFF)/atu_top
