@@ -120,12 +120,25 @@ set apb_pins [register_clock_pins pclk]
 set apb_net [get_nets -of_objects [get_ports pclk]]
 set apb_pin_buffer [insert_buffer -net $apb_net -buffer_cell $trunk_cell \
   -location [list [expr {$keepout_west - 4.0}] $spine_y] -buffer_name pclk_pin -net_name pclk_west]
-set apb_head [insert_buffer -net [get_nets -of_objects [get_pins [get_full_name $apb_pin_buffer]/Y]] \
+set apb_west_net [get_nets -of_objects [get_pins [get_full_name $apb_pin_buffer]/Y]]
+
+# Across a keep-out wider than 230 um, as in the 1,023-segment unit, the single wire breaks the
+# slew limit at the far buffer, and the gaps hold no rows for a repeater. The wire then takes a
+# relay buffer in the channel just north of the keep-out's centre.
+set relays {}
+if {$keepout_east - $keepout_west > 230.0} {
+  set relay [insert_buffer -net $apb_west_net -buffer_cell $trunk_cell \
+    -location [list [expr {($keepout_west + $keepout_east) / 2}] [expr {[um [$lookup0 yMin]] + 3.0}]] \
+    -buffer_name pclk_relay -net_name pclk_relay]
+  lappend relays $relay
+  set apb_west_net [get_nets -of_objects [get_pins [get_full_name $relay]/Y]]
+}
+set apb_head [insert_buffer -net $apb_west_net \
   -buffer_cell $trunk_cell -location [list [expr {$keepout_east + 6.0}] $spine_y] \
   -buffer_name pclk_registers -net_name pclk_registers]
 set apb_register_net [get_nets -of_objects [get_pins [get_full_name $apb_head]/Y]]
 
-set hand_placed [list $pin_buffer $root $head $apb_pin_buffer $apb_head {*}$columns]
+set hand_placed [list $pin_buffer $root $head $apb_pin_buffer $apb_head {*}$columns {*}$relays]
 
 join_fences
 detailed_placement
