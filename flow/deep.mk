@@ -59,7 +59,7 @@ DEEP_SCAN_VARS = THREADS=$(OWN_THREADS) SCAN_BUILD=$(DEEP_BUILD)/scan \
 	SCAN_LOOKUP_DB=$(DEEP_LOOKUP_BUILD)/final.odb SCAN_TOP_DB=$(DEEP_TOP_BUILD)/final.odb
 
 .PHONY: deep-checks deep-own deep-xcheck deep-scan deep-rules deep-floorplan deep-vt-share
-deep-checks: deep-own deep-xcheck deep-scan deep-rules deep-floorplan deep-vt-share
+deep-checks: deep-checks-bad deep-own deep-xcheck deep-scan deep-rules deep-floorplan deep-vt-share
 
 # Flat timing in both modes, insertion and skew across the hierarchy
 deep-own: deep-all
@@ -79,6 +79,17 @@ deep-rules: deep-all
 # pins and the routing gaps of the top, on the global route of its placement.
 deep-floorplan: deep-all
 	CHECK_OUTLINE="$(DEEP_OUTLINE)" $(MAKE) lookup-check top-check $(DEEP_TOP_VARS)
+
+# The derivative's settings of the 1.0 checks must be what makes them pass: the partition
+# fails against the 1.0 outline, and the clock tree against the 1.0 SRAM count.
+.PHONY: deep-checks-bad
+deep-checks-bad: deep-all
+	if $(MAKE) lookup-check $(DEEP_TOP_VARS) > $(DEEP_BUILD)/outline_bad.log 2>&1; \
+		then echo "FAIL the derivative's partition passed the 1.0 outline"; exit 1; fi
+	grep -E '^FAIL outline' $(DEEP_LOOKUP_BUILD)/check_floorplan.log
+	if $(DEEP_ENV) CLOCK_SRAMS=56 $(MAKE) clock-tree $(DEEP_TOP_VARS) $(DEEP_OWN_VARS) OWN_BUILD=$(DEEP_BUILD)/bad \
+		> $(DEEP_BUILD)/srams_bad.log 2>&1; then echo "FAIL the derivative's clock tree passed the 1.0 SRAM count"; exit 1; fi
+	grep -m1 -E '^FAIL [0-9]+ SRAMs found' $(DEEP_BUILD)/srams_bad.log
 
 # SLVT share of each level, then over the unit: eight partitions and the top.
 deep-vt-share: deep-all
