@@ -59,7 +59,7 @@ foreach check $checks {
             set line [format "%-6s %-3s %-6s %-30s no path" $mode $corner $check $class]
         } else {
             set path [lindex $paths 0]
-            set start [lindex [[$path path] pins] 0]
+            set start [$path startpoint]
             set line [format "%-6s %-3s %-6s %-30s slack %8.1f ps  arrival %7.1f ps  %s -> %s" $mode $corner $check \
                 $class [expr {[$path slack] * 1e12}] [expr {[$path data_arrival_time] * 1e12}] \
                 [get_full_name $start] [get_full_name [$path pin]]]
