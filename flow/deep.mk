@@ -97,6 +97,26 @@ deep-vt-share: deep-all
 	python3 flow/check_vt_share.py $(DEEP_TOP_BUILD)/final.def
 	python3 flow/check_vt_share.py $(DEEP_LOOKUP_BUILD)/final.def:8 $(DEEP_TOP_BUILD)/final.def
 
+# WORST PATHS BY CLASS
+# Of the partition at one stage (CLASSES_STAGE: placed, 5_route or final), and of the flat unit
+# from the final databases, in func mode at SS.
+CLASSES_STAGE ?= placed
+.PHONY: deep-partition-classes deep-flat-classes
+deep-partition-classes:
+	$(DEEP_ENV) CLASSES_STAGE=$(CLASSES_STAGE) LOOKUP_BUILD=$(DEEP_LOOKUP_BUILD) LOOKUP_SDC=$(LOOKUP_SDC) \
+		$(PNR) flow/deep/partition_classes.tcl > $(DEEP_LOOKUP_BUILD)/$(CLASSES_STAGE)_classes.log 2>&1 \
+		|| { tail -20 $(DEEP_LOOKUP_BUILD)/$(CLASSES_STAGE)_classes.log; exit 1; }
+	@cat $(DEEP_LOOKUP_BUILD)/$(CLASSES_STAGE)_classes.txt
+
+deep-flat-classes: deep-own
+	@mkdir -p $(DEEP_BUILD)/own/classes
+	$(DEEP_ENV) FLAT_MODE=func FLAT_CORNER=SS FLAT_SDC=constraints/atu_top_func.sdc FLAT_REPORTS=$(DEEP_BUILD)/own/classes \
+		FLAT_TOP_NETLIST=$(DEEP_BUILD)/own/top/atu_top.v FLAT_TOP_SPEF=$(DEEP_BUILD)/own/top/atu_top.spef \
+		FLAT_LOOKUP_NETLIST=$(DEEP_BUILD)/own/lookup/atu_lookup.v FLAT_LOOKUP_SPEF=$(DEEP_BUILD)/own/lookup/atu_lookup.spef \
+		$(PNR) flow/signoff/path_classes.tcl > $(DEEP_BUILD)/own/classes/classes.log 2>&1 \
+		|| { tail -20 $(DEEP_BUILD)/own/classes/classes.log; exit 1; }
+	@cat $(DEEP_BUILD)/own/classes/classes_func_SS.txt
+
 # HAND-OFF VIEWS
 # Both levels of the derivative, in a folder of their own beside the released hand-offs. The
 # sign-off reports of both levels must exist, since their DRC and LVS go into the folder.
