@@ -313,7 +313,7 @@ with the 560 ps spine budget) and area:
 Released levels
 ---------------
 
-Each change to a shared script reads an environment setting whose default
+Each change to a script of the released levels reads a setting whose default
 keeps the released behaviour, or takes effect only beyond the released
 keep-out. After each one, ``make THREADS=6 all eco-final fast-all`` rebuilt
 the released levels. Only the stages whose script changed ran again (top
