@@ -55,7 +55,7 @@ load_ff = 4.0
 # first routed pass the top took 355 ps from a broadcast register to the farthest partition
 # pin and 399 ps from a partition pin to the fault log, where the partition took 218 ps in and
 # 244 ps out, so 560 ps leaves both levels a similar margin
-# (runs/2026-12-24-deep-first-pass.rst).
+# (run record "Derivative 1.3: first pass of the 1,023-segment unit", section Spine budgets).
 [[timing.port]]
 name = "*"
 modes = ["func"]

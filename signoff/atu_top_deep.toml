@@ -21,7 +21,7 @@ sdc = ["constraints/atu_top_shift.sdc"]
 # west partitions cross the 675 um die to the scan pins on the east end of the spine. In func
 # mode the scan ports stay timed against their clock with 200 ps outside the unit, as in the
 # 1.2 GHz grade: with the fabric budgets the first routed pass missed by 16.8 ps at a scan output
-# (runs/2026-12-24-deep-first-pass.rst).
+# (run record "Derivative 1.3: first pass of the 1,023-segment unit", section Spine budgets).
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
