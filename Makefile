@@ -24,20 +24,23 @@ include tools/xcheck.mk
 all: lookup-final lookup-abstract top-final
 
 # SIGN-OFF
-# Every level from the committed files to GDS, the 1.1 top and the 1.2 GHz grade included, the
-# sign-off command on each level (partition first, since the top's level check reads its
-# report), then the project's own checks and the hand-off.
+# Every level from the committed files to GDS, the 1.1 top, the 1.2 GHz grade and the 1,023-segment
+# derivative included, the sign-off command on each level (partition first, since the top's level
+# check reads its report), then the project's own checks and the hand-offs.
 SIGNOFF_JOBS ?= 8
 
-signoff: lookup-final lookup-abstract top-final sram-power eco-final eco-synth fast-all
+signoff: lookup-final lookup-abstract top-final sram-power eco-final eco-synth fast-all deep-all
 	signoff run signoff/atu_lookup.toml -j $(SIGNOFF_JOBS)
 	signoff run signoff/atu_top.toml -j $(SIGNOFF_JOBS)
 	signoff run signoff/atu_top_eco.toml -j $(SIGNOFF_JOBS)
 	signoff run signoff/atu_lookup_fast.toml -j $(SIGNOFF_JOBS)
 	signoff run signoff/atu_top_fast.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/atu_lookup_deep.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/atu_top_deep.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) own-checks scan scan-final model-compare lookup-check lookup-rules top-check top-rules \
 		eco-checks eco-equiv eco-c6 eco-c6-bad eco-model-compare handoff \
-		fast-checks fast-equiv fast-handoff
+		fast-checks fast-equiv fast-handoff ir-share ir-share-bad \
+		deep-checks deep-checks-bad deep-ir-share deep-handoff
 
 # DERIVATIVE 1.3
 # The 1,023-segment unit (flow/deep.mk): both levels to GDS, the sign-off command on each,
@@ -46,7 +49,7 @@ signoff: lookup-final lookup-abstract top-final sram-power eco-final eco-synth f
 deep-signoff: deep-all sram-power
 	signoff run signoff/atu_lookup_deep.toml -j $(SIGNOFF_JOBS)
 	signoff run signoff/atu_top_deep.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) deep-checks
+	$(MAKE) deep-checks deep-checks-bad deep-ir-share
 
 # SCAN SHIFT ON THE ROUTED NETLISTS
 # The same shift simulation as on the placed netlists, with the tree and repair buffers in.
@@ -136,16 +139,18 @@ ci-function: eco-src
 	signoff run signoff/atu_lookup.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/lookup_function
 	signoff run signoff/atu_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/top_function
 	signoff run signoff/atu_top_eco.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/top_eco_function
+	signoff run signoff/atu_lookup_deep.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/lookup_deep_function
+	signoff run signoff/atu_top_deep.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/top_deep_function
 
 ci-flow: lookup-place lookup-check lookup-placed-check lookup-supply-vias-bad scan-lookup lookup-equiv top-equiv eco-c6-bad \
-	fast-lookup-check vt-share-bad
+	fast-lookup-check vt-share-bad ir-share-bad deep-ci-flow
 
 lookup-placed-check: $(BUILD)/lookup/placed.odb
 	CHECK_DATABASE=$< CHECK_SDC=constraints/atu_lookup_func.sdc $(PNR) flow/check_placed.tcl \
 		> $(BUILD)/lookup/check_placed.log 2>&1; status=$$?; \
 		grep -E '^(PASS|FAIL|check_placed)' $(BUILD)/lookup/check_placed.log; exit $$status
 
-ci-early: lookup-place top-synth eco-synth fast-lookup-place fast-top-synth
+ci-early: lookup-place top-synth eco-synth fast-lookup-place fast-top-synth deep-ci-early
 	signoff run signoff/atu_lookup.toml --early $(BUILD)/lookup/placed.def --out $(CI_OUT)/lookup_early
 	signoff run signoff/atu_top.toml --early $(BUILD)/synth/atu_top/netlist.v --out $(CI_OUT)/top_early
 	signoff run signoff/atu_top_eco.toml --early $(BUILD)/eco/synth/netlist.v --out $(CI_OUT)/top_eco_early

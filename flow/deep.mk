@@ -167,3 +167,19 @@ deep-handoff: deep-all deep-views deep-rules
 		> $(DEEP_HANDOFF)/RELEASE
 	@cat $(DEEP_HANDOFF)/RELEASE
 	@ls -l $(DEEP_HANDOFF)/atu_lookup $(DEEP_HANDOFF)/atu_top
+
+# CONTINUOUS INTEGRATION
+# The derivative's partition through placement against its own outline and constraints, and
+# the early sign-off of both levels.
+.PHONY: deep-ci-flow deep-ci-early deep-lookup-placed-check
+deep-ci-flow: deep-lookup-placed-check
+	CHECK_OUTLINE="$(DEEP_OUTLINE)" $(DEEP_ENV) $(MAKE) lookup-check $(DEEP_LOOKUP_VARS)
+
+deep-lookup-placed-check: deep-lookup-place
+	$(DEEP_ENV) CHECK_DATABASE=$(DEEP_LOOKUP_BUILD)/placed.odb CHECK_SDC=constraints/atu_lookup_func.sdc \
+		$(PNR) flow/check_placed.tcl > $(DEEP_LOOKUP_BUILD)/check_placed.log 2>&1; status=$$?; \
+		grep -E '^(PASS|FAIL|check_placed)' $(DEEP_LOOKUP_BUILD)/check_placed.log; exit $$status
+
+deep-ci-early: deep-lookup-place deep-top-synth
+	signoff run signoff/atu_lookup_deep.toml --early $(DEEP_LOOKUP_BUILD)/placed.def --out $(CI_OUT)/lookup_deep_early
+	signoff run signoff/atu_top_deep.toml --early $(BUILD)/synth/atu_top_deep/netlist.v --out $(CI_OUT)/top_deep_early

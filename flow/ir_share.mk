@@ -13,3 +13,7 @@ ir-share:
 ir-share-bad:
 	if python3 flow/ir_share.py tests/cases/ir_share_top_over.json tests/cases/ir_share_partition.json; \
 		then echo "FAIL the IR share check passed a top share of 1.9%"; exit 1; fi
+
+.PHONY: deep-ir-share
+deep-ir-share:
+	python3 flow/ir_share.py $(IR_SHARE_REPORTS)/atu_top_deep/report.json $(IR_SHARE_REPORTS)/atu_lookup_deep/report.json
