@@ -1228,58 +1228,71 @@ Partition floorplan
 ~~~~~~~~~~~~~~~~~~~
 
 The partition is sized as at 511, at 52% utilization counted as cell, tap and
-macro area over the core area. The trial synthesis at 1,023 gave 11,644
-cells against 10,809 at 511. Scaling the placed 511 partition's 2,319 um2 of
-cells and taps by the cell count, and adding 216 flops for the two new buffer
-entries and the hold buffers of four more macros, gives about 2,600 um2:
+macro area over the core area. The RTL at 1,023 synthesizes to 12,311 cells
+(10,809 at 511) and 2,084 um2 of cells. With scan flops, taps and repair
+buffers the placed partition holds about 2,680 um2 of cells and taps beside
+7,296 um2 of macros:
 
-    (2,600 + 7,296) / 0.52 = about 19,000 um2 of core
+    (2,680 + 7,296) / 0.52 = about 19,190 um2 of core
 
-The aspect is chosen for the top. With two rows of four partitions of width w
-and height h, 10.08 um channels and 8.064 um margins, the 2:1 outline leaves a
-spine of 2(w - h) + 7 um, which must hold the keep-out and a routing gap above
-and below it. A spine of about 75 um needs w - h of about 34 um, so the first
-outline is about 156 x 123 um. The trial at placement fixes it, and section
-RTL freeze of the derivative gives the result.
+Every kit macro has all its pins on one edge, and one channel serves at most
+two facing pin edges, so the eleven macros cannot stand in one row at this
+width (127.5 um of macros and six channels). They stand in three groups:
 
-The record macros (84 um tall) stand flush with the die-edge side of the
-partition, a pair on the west edge and a pair on the east edge, with their pins
-toward the core, where the rank arrives. The bound macros follow the search
-order along the spine-side edge between them: level 6, the two level 7 halves,
-level 8, level 9 and the two level 10 banks, each beside the next, with
-channels between facing pin edges for the compare, the next address and the
-hold buffers. The port pins stay on the die-edge side, and the spine-side pins
-stay grouped toward the east end of the spine-side edge, so only partitions 0
-and 4 use the routing gaps.
+* The four record macros stand flush with the die-edge side, two at each side
+  edge, turned over so that their address pins sit at their foot, near the
+  level 10 compare that forms the rank. The outer macro of each pair keeps a
+  6 um pin channel to the inner one. Banks 0 and 1 (the lower half of the
+  table) are on the west.
+* Levels 6, 7 and 8 (at most 21.6 um tall) stand along the spine-side edge in
+  the 38 um strip under the west records, in level order, with 8 um channels
+  between facing pin edges.
+* Level 9 and the two level 10 banks (42 um tall) stand in the bay between the
+  record pairs, each beside the next, and the last bank faces the bay, where
+  the rank goes up to the record addresses.
+
+The die is 157.248 x 124.2 um (19,530 um2, 19,254 um2 of core), with the same
+0.43 um and 0.54 um core margins as at 511, and the placed partition measures
+51.8% (run record "Derivative 1.3: first pass of the 1,023-segment unit").
+Turned over, a record macro's M4 pins meet their tracks half a 2.16 um step
+off the row grid, so the records stand at y = 37.8 um. The port pins sit on
+the die-edge side over the bay, and the spine-side pins take the east 24 um of
+the spine-side edge, as at 511.
 
 Top floorplan, gaps and clock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top script takes the partition outline from its abstract, as before. With
-a partition of 156 x 123 um the top is about 670 x 335 um (224,000 um2), with
-a spine of about 75 um. The keep-out is 6% of the outline, about 13,500 um2, or
-306 x 44 um, centred on the channel between the first and second columns, and
-the routing gaps are about 15.5 um each. The keep-out grows faster than the
-columns, so its west end comes within about 16 um of the die edge. The APB bus
-and the west-edge pins still cross to the spine east of it through the gaps.
+The top script takes the partition outline from its abstract, as before:
+4 x 157.248 + 3 x 10.08 + 2 x 8.064 = 675.36 um wide and half that, 337.68
+um, high (228,056 um2), with a spine of 73.15 um. The keep-out is 6% of the
+outline, 13,683 um2. At the 1.0 height of 44 um it would be 311 um wide and
+reach past the spine-side pins of partitions 1 and 5, so that about 115 of
+their nets would open onto the routing gaps. Its height is therefore a setting
+of the top script, 52.38 um for the derivative, which makes it 261 um wide,
+centred on the channel between the first and second columns, and ends it west
+of those pins. The gaps above and below it are 10.4 um.
 
-Each gap carries partition 0 or 4's spine-side pins (three more than at 511,
-from the wider position and rank fields) and the APB wires, about 225 nets at
-the fullest cut. A 15.5 um gap has about 960 tracks on M2, M4 and M6, 720
-after the router's derating, so the load is about 31% against the 70% limit.
-The gap check measures both figures on the placed top.
+Each gap carries the spine-side pins of partition 0 or 4 (three more than at
+511, from the wider position and rank fields) and the APB wires. A 10.4 um
+gap has 648 tracks on M2, M4 and M6, 486 after the router's derating, so the
+limit of 70% is 340 nets. The gap check on the placed top counts 235 nets at
+the fullest cut of the north gap and 188 in the south.
 
 The ``clk`` pin stays on the north edge over the channel between columns 2 and
 3, and the top trunk runs down that channel to the spine centre and along the
-spine. The longest trunk path grows from about 420 um to about 510 um (168 um
-down the channel, about 320 um along the spine and 20 um to partition 3's
-pin), about 215 to 270 ps. With a partition tree about 10% deeper than at 511
-the insertion stays near 450 ps against 600 ps, and flat timing of the deep
-hierarchy measures insertion and skew.
+spine. The longest trunk path grows from about 420 um to about 525 um (about
+170 um down the channel, 320 um along the spine and half the spine's height
+to partition 3's pin), about 220 to 280 ps. From the 420 ps measured at 511,
+and with a partition tree somewhat deeper, we expect an insertion near 490 ps
+against 600 ps. Flat timing of the deep hierarchy measures insertion and skew.
 
-The partition's spine-side port budgets are derived again from the placed
-top, because the spine wires grow with the keep-out. The die-edge budgets
-stay at the top's plus 80 ps.
+The spine wires grow with the keep-out, so the partition's spine-side budget
+is derived again from the first routed top. There the top took 355 ps from a
+broadcast register to the farthest partition pin and 399 ps from a partition
+pin to the fault log, while the partition took 218 ps in and 244 ps out. A
+budget of 560 ps outside the partition each way leaves both levels a similar
+margin. The die-edge budgets stay at the top's plus 80 ps, because the margin
+is as wide as at 511.
 
 Power grid and IR shares
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1289,13 +1302,47 @@ top's M8 and M9 mesh with the bump array at the same pitch over the larger die
 and none over the keep-out, and one-track M7 straps at 5.12 um. The SRAM power
 under the rule is 18 mW a partition and 144 mW for the unit (80 mW at 511).
 
-The locked limits give the partition 1.5% on its own reading and the top 3.0%
-on its reading, which is the total of both levels. The top's own share, its
-reading less the partition's, is held to 1.5% by ``make ir-share``. We expect
-the partition's own drop near 0.8%, because its SRAM power nearly doubles in
-an area 1.6 times as large, and the top's own share near 1.1%, because the
-unit's power per area rises about 6% with the same mesh and bump pitch. That
-gives a total near 1.9% against 3.0%.
+As section Power and IR drop shows, each level's sign-off reading is its own
+share, because the top's run ends at the partitions' M6 straps. The locked
+limits of the derivative put 1.5% on the partition's reading and 3.0% on the
+top's, on the premise that the top's reading is the total of both levels. 3.0%
+on the top's own share would allow it twice the requirement's 1.5%, so this
+limit misstates the requirement. It stays as locked, is listed in
+``signoff/pending``, and ``make deep-ir-share`` holds the top's reading to
+1.5% and the sum of both readings to 3.0%. We expect the partition near 0.8%,
+because its SRAM power nearly doubles in an area 1.6 times as large, and the
+top near 1.6%, because the unit's power per area rises about 6% with the same
+mesh and bump pitch.
+
+RTL freeze of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's RTL is frozen at commit 4918b5f, which made the depth a build
+setting, with ``eco/c6_rtl.patch`` on top, as for 1.1. The first pass placed
+and routed it with no RTL change, and both levels signed off. The outlines
+that 52% partition utilization gives are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Die area (um2)
+     - Core area (um2)
+   * - ``atu_lookup_deep``
+     - 157.248 x 124.2
+     - 19,530
+     - 19,254
+   * - ``atu_top_deep``
+     - 675.36 x 337.68
+     - 228,056
+     - 225,793
+
+The sign-off configurations of both levels hold the die areas as goals. From
+the freeze on, CI runs the derivative's bench, coverage and mutants, its
+partition through placement against this outline, and the early sign-off of
+both levels. A later RTL change of the derivative needs a reason from a
+report, a review finding or a failing test.
 
 Verification
 ------------
