@@ -265,3 +265,8 @@ Records
   the release runs
 - ``2026-12-23-release-1.1.rst``: the C6 test on both releases, the review of
   the fix, the ECO stage, the sign-off of the 1.1 top and its own checks
+- ``2026-12-24-derivative-rtl.rst``: the depth as a build setting with the
+  released netlists unchanged, synthesis at 1,023, the models and the benches
+  at both depths
+- ``2026-12-24-deep-first-pass.rst``: the derivative's floorplans, keep-out,
+  spine budgets, clock relay, M7 pitch, sign-off of both levels and own checks
