@@ -1283,8 +1283,13 @@ The ``clk`` pin stays on the north edge over the channel between columns 2 and
 spine. The longest trunk path grows from about 420 um to about 525 um (about
 170 um down the channel, 320 um along the spine and half the spine's height
 to partition 3's pin), about 220 to 280 ps. From the 420 ps measured at 511,
-and with a partition tree somewhat deeper, we expect an insertion near 490 ps
-against 600 ps. Flat timing of the deep hierarchy measures insertion and skew.
+and with a partition tree somewhat deeper, we expected an insertion near 490
+ps against 600 ps. Flat timing of the first pass measured 459.9 ps and 63.7 ps
+of skew at SS. The ``pclk`` trunk crosses the 261 um keep-out in one wire,
+which broke the slew limit at its far buffer, so a trunk across a keep-out
+wider than 230 um takes a relay buffer in the channel north of the keep-out's
+centre. The top's scan ports take 200 ps outside the unit in ``func``, as in
+the 1.2 GHz grade, because the chains of the west partitions cross the die.
 
 The spine wires grow with the keep-out, so the partition's spine-side budget
 is derived again from the first routed top. There the top took 355 ps from a
@@ -1309,10 +1314,16 @@ top's, on the premise that the top's reading is the total of both levels. 3.0%
 on the top's own share would allow it twice the requirement's 1.5%, so this
 limit misstates the requirement. It stays as locked, is listed in
 ``signoff/pending``, and ``make deep-ir-share`` holds the top's reading to
-1.5% and the sum of both readings to 3.0%. We expect the partition near 0.8%,
-because its SRAM power nearly doubles in an area 1.6 times as large, and the
-top near 1.6%, because the unit's power per area rises about 6% with the same
-mesh and bump pitch.
+1.5% and the sum of both readings to 3.0%.
+
+The first pass measured the partition at 0.49% and the top at 1.77% on VDD
+(1.73% on VSS), 2.26% through both levels. The partition's drop hardly grows,
+because the new macros stand close to its straps, but the top reads 0.29
+points more than at 511 and is over its 1.5% share. As in the 1.2 GHz grade,
+most of the top's drop is in the one-track M7 straps, so the next pass halves
+their pitch to 2.56 um. A trial of that layout passed every check that could
+judge it, but its sign-off power left out the partitions, so its drop is not
+yet measured, and the miss stays listed.
 
 RTL freeze of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
