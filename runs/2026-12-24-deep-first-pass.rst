@@ -7,9 +7,8 @@ runs the released scripts into ``build/lookup_deep``, ``build/top_deep`` and
 ``build/synth/atu_*_deep`` with the derivative's settings in the environment.
 The partition has a floorplan script of its own (``flow/deep/floorplan.tcl``),
 and the top takes its outline from the partition's abstract. This record
-covers the trial at placement, three routed passes, the sign-off runs and the
-project's own checks. It is a draft: the plan has no section on the
-derivative yet.
+covers the trial at placement, four routed passes, the sign-off runs and the
+project's own checks. The plan's section Derivative 1.3 gives the design.
 
 Partition floorplan
 -------------------
@@ -310,6 +309,33 @@ with the 560 ps spine budget) and area:
 ``make deep-handoff`` wrote the views of both levels to
 ``build/handoff_deep``.
 
+Fourth pass: denser M7 straps, a trial
+--------------------------------------
+
+The top's reading is its own share of the drop (plan, section Power and IR
+drop), and ``make deep-ir-share`` on the third pass fails:
+
+.. code-block:: text
+
+   FAIL IR share VDD: atu_lookup_deep 0.494 %, atu_top_deep 1.773 % (each at most 1.5), both 2.267 % (at most 3.0)
+   FAIL IR share VSS: atu_lookup_deep 0.474 %, atu_top_deep 1.731 % (each at most 1.5), both 2.205 % (at most 3.0)
+
+As in the 1.2 GHz grade, the drop is worst at the partition straps, so a
+trial halved the top's M7 strap pitch to 2.56 um (``TOP_M7_PITCH``) in a
+build of its own. The partition rebuilt to the same DEF (c29d8d8b25329aea).
+The top's flow timing read +73.6 ps at SS and +20.0 ps hold at FF, and the
+own checks passed: flat setup +79.2 ps (``scan_out[26]``) and hold +16.3 ps,
+insertion 472.1 ps and skew 62.5 ps at SS (294.0 and 45.7 ps at FF), 144
+scan chains, 0 rule violations, gaps 242 and 185 nets, SLVT 2.4% at the top
+and 0.3% over the unit. Its whole sign-off run passed every check but three
+that the trial's build folder could not serve: ``levels`` and the power it
+feeds (the partition's report was copied in and not accepted, so the power
+counted 9.7 mW without the partitions, and the drop of 0.37% is not a
+measurement), ``rebuilt`` (the power sources were not written in that
+folder) and ``record``. The released scripts stay at 5.12 um for the
+derivative until a whole run of both levels measures the trial's drop, and
+the miss is listed in ``signoff/pending``.
+
 Released levels
 ---------------
 
@@ -331,11 +357,10 @@ identical:
 Not checked
 -----------
 
-- The plan, the interface and the README have no section on the
-  derivative yet. The outline, the keep-out height, the budgets and the relay
-  are derived only here and in the sign-off configurations.
 - DRC ran on the default draw only: 42 of the partition's 208 windows and
   463 of the top's 2,312.
+- The top's own IR share is over 1.5% (1.77%), and the trial with denser M7
+  straps has no valid drop figure yet.
 - Hold at the top is +4.0 ps at FF in sign-off, where the flow's two-corner
   session read +20.0 ps and flat timing +16.3 ps. It passes, but with less
   margin than 1.0 (+12.5 ps).
@@ -345,5 +370,4 @@ Not checked
   and this class +185.6 ps in flat timing.
 - The top's sign-off run lists four surviving mutants (9, 25, 102 and 109)
   within the check's bar; they need better tests.
-- The derivative has no CI target (early sign-off, placed check).
 - Scan capture mode and fault coverage, as for 1.0.
