@@ -237,6 +237,37 @@ runs that decided something are in this folder, named by date and subject.
      - 0 (four draws)
      - 3,200
 
+   * - ``atu_lookup_deep`` sign-off
+     - 763cf6e
+     - partition 1.3
+     - sign-off, SIGNOFF PASS
+     - +170.3
+     - 0
+     - +15.4
+     - 0
+     - 0 (default draw)
+     - 2,881
+   * - ``atu_top_deep`` sign-off, third pass
+     - 763cf6e
+     - top 1.3
+     - sign-off, SIGNOFF PASS (own IR share 1.77%, over 1.5%)
+     - +140.7
+     - 0
+     - +4.0
+     - 32 at global route, 0 after
+     - 0 (default draw)
+     - 3,142
+   * - ``atu_top_deep`` trial, M7 at 2.56 um
+     - 76a21d2 with the pitch set
+     - top 1.3
+     - sign-off without partition power (drop not measured)
+     - +73.6 (flow)
+     - 0
+     - +20.0 (flow)
+     - 0
+     - 0 (default draw)
+     - 3,078
+
 Records
 -------
 
