@@ -258,7 +258,7 @@ runs that decided something are in this folder, named by date and subject.
      - 0 (default draw)
      - 3,142
    * - ``atu_top_deep`` trial, M7 at 2.56 um
-     - 76a21d2 with the pitch set
+     - 763cf6e with the pitch at 2.56 um
      - top 1.3
      - sign-off without partition power (drop not measured)
      - +73.6 (flow)
