@@ -187,6 +187,20 @@ Bench changes beyond the depth and the period
 * ``eco/c6_tb.patch`` is refreshed for the new lines and the 10-bit
   ``STATUS.count``.
 
+CI with the derivative
+----------------------
+
+CI (``.ci/run``) passed on a fresh clone of commit 0028cca with an empty
+environment in 31 min 50 s, against 19 min 21 s for release 1.2. The
+derivative adds about 12 minutes: its top's bench, coverage and mutants take
+about 10 (mutants 550 s, against 421 and 422 s for the 1.0 and 1.1 tops), its
+partition's about 1.5, and its placed partition, checks and early sign-off of
+both levels about 1.5. The three top-level mutant checks are most of CI. CI
+now runs past the 25 minutes that were allowed, and nothing has been moved to
+``make signoff`` yet; the 1.0 top's bench, coverage and mutants repeat those
+of the 1.1 top on the same RTL apart from the C6 change, and are the first
+candidate to move.
+
 Not checked
 -----------
 
