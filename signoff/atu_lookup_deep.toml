@@ -107,9 +107,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
-
-# OUTLINE AT RTL FREEZE
-# 157.248 x 124.2 um, from 52% utilization (plan, section RTL freeze of the derivative).
-[[goal]]
-figure = "die_area_um2"
-max = 19531

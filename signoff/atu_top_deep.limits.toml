@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 28000
 
 [limits]
-ir_drop_pct = 3.0
+ir_drop_pct = 1.5
 
 [routing]
 top_layer = "M7"
@@ -65,3 +65,7 @@ min = 50
 [[goal]]
 figure = "bench_max_update_cycles"
 max = 2500
+
+[[goal]]
+figure = "die_area_um2"
+max = 228056

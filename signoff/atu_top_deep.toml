@@ -120,10 +120,3 @@ built = "build/top_deep/power_sources_deep.toml"
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "the registers are 32-bit words, so the two byte-address bits are ignored as the interface states"
-
-# OUTLINE AT RTL FREEZE
-# 675.36 x 337.68 um: four partition widths, three channels and two margins, and half as high
-# (plan, section RTL freeze of the derivative).
-[[goal]]
-figure = "die_area_um2"
-max = 228056
