@@ -9,14 +9,17 @@ DEEP_SPINE_BUDGET_PS := 560
 DEEP_PARTITION_SCAN_BUDGET_PS := 500
 DEEP_SCAN_BUDGET_PS := 200
 DEEP_KEEPOUT_HEIGHT := 52.38
+DEEP_TOP_M7_PITCH := 2.56
 DEEP_OUTLINE := 157.248 124.2
 DEEP_SRAMS := 88
 DEEP_LOOKUP_VT := LVT RVT
 DEEP_TOP_VT := LVT RVT
+DEEP_ECO_PARTITION_HOLD_MARGIN_PS := 14
 
 DEEP_ENV = SYNTH_DEFINES=$(DEEP_DEFINES) SPINE_BUDGET_PS=$(DEEP_SPINE_BUDGET_PS) \
 	PARTITION_SCAN_BUDGET_PS=$(DEEP_PARTITION_SCAN_BUDGET_PS) SCAN_INPUT_BUDGET_PS=$(DEEP_SCAN_BUDGET_PS) \
-	SCAN_OUTPUT_BUDGET_PS=$(DEEP_SCAN_BUDGET_PS) TOP_KEEPOUT_HEIGHT=$(DEEP_KEEPOUT_HEIGHT)
+	SCAN_OUTPUT_BUDGET_PS=$(DEEP_SCAN_BUDGET_PS) TOP_KEEPOUT_HEIGHT=$(DEEP_KEEPOUT_HEIGHT) \
+	TOP_M7_PITCH=$(DEEP_TOP_M7_PITCH)
 
 DEEP_BUILD := $(BUILD)/deep
 DEEP_LOOKUP_BUILD := $(BUILD)/lookup_deep
@@ -24,7 +27,8 @@ DEEP_TOP_BUILD := $(BUILD)/top_deep
 DEEP_LOOKUP_VARS = LOOKUP_BUILD=$(DEEP_LOOKUP_BUILD) LOOKUP_SYNTH=$(BUILD)/synth/atu_lookup_deep \
 	LOOKUP_VT="$(DEEP_LOOKUP_VT)" LOOKUP_FLOORPLAN=flow/deep/floorplan.tcl STAGE_NOTE="$(strip $(DEEP_ENV))"
 DEEP_TOP_VARS = $(DEEP_LOOKUP_VARS) TOP_BUILD=$(DEEP_TOP_BUILD) TOP_SYNTH=$(BUILD)/synth/atu_top_deep \
-	TOP_NETLIST=$(BUILD)/synth/atu_top_deep/netlist.v TOP_RTL="$(ECO_RTL)" TOP_VT="$(DEEP_TOP_VT)"
+	TOP_NETLIST=$(BUILD)/synth/atu_top_deep/netlist.v TOP_RTL="$(ECO_RTL)" TOP_VT="$(DEEP_TOP_VT)" \
+	ECO_PARTITION_HOLD_MARGIN_PS=$(DEEP_ECO_PARTITION_HOLD_MARGIN_PS)
 
 # Any stage of either level: make deep-lookup-place, deep-top-final and so on.
 deep-lookup-%:
@@ -59,7 +63,7 @@ DEEP_SCAN_VARS = THREADS=$(OWN_THREADS) SCAN_BUILD=$(DEEP_BUILD)/scan \
 	SCAN_LOOKUP_DB=$(DEEP_LOOKUP_BUILD)/final.odb SCAN_TOP_DB=$(DEEP_TOP_BUILD)/final.odb
 
 .PHONY: deep-checks deep-own deep-xcheck deep-scan deep-rules deep-floorplan deep-vt-share
-deep-checks: deep-checks-bad deep-own deep-xcheck deep-scan deep-rules deep-floorplan deep-vt-share
+deep-checks: deep-checks-bad deep-own deep-xcheck deep-scan deep-rules deep-floorplan deep-vt-share deep-model-compare
 
 # Flat timing in both modes, insertion and skew across the hierarchy
 deep-own: deep-all
@@ -125,11 +129,16 @@ DEEP_TOP_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TOP_RESULTS=$(DEEP_TOP_
 	LOOKUP_LEF=$(DEEP_TOP_BUILD)/atu_lookup.lef LOOKUP_VIEWS=$(DEEP_LOOKUP_BUILD) LOOKUP_GDS=$(DEEP_LOOKUP_BUILD)/final.gds \
 	TOP_TOOL_SCRIPTS=tools/net_layers.tcl
 
-.PHONY: deep-views deep-handoff
+.PHONY: deep-views deep-model-compare deep-handoff
 deep-views: deep-all
 	$(DEEP_ENV) $(MAKE) top-views $(DEEP_TOP_VARS)
 
-deep-handoff: deep-all deep-views deep-rules
+# The top's Liberty of each corner against flat timing of both routed levels
+deep-model-compare: deep-views
+	$(DEEP_ENV) $(MAKE) model-compare $(DEEP_TOP_VARS) $(DEEP_OWN_VARS) MODEL_DIR=$(DEEP_BUILD)/own/model \
+		MODEL_VIEWS=$(DEEP_TOP_BUILD)
+
+deep-handoff: deep-all deep-views deep-rules deep-model-compare
 	rm -rf $(DEEP_HANDOFF)
 	@mkdir -p $(DEEP_HANDOFF)/atu_lookup $(DEEP_HANDOFF)/atu_top
 	cp $(DEEP_LOOKUP_BUILD)/final.gds $(DEEP_HANDOFF)/atu_lookup/atu_lookup.gds
@@ -167,9 +176,9 @@ deep-handoff: deep-all deep-views deep-rules
 	@ls -l $(DEEP_HANDOFF)/atu_lookup $(DEEP_HANDOFF)/atu_top
 
 # CONTINUOUS INTEGRATION
-# The derivative's partition through placement against its own outline and constraints, and
-# the early sign-off of both levels.
-.PHONY: deep-ci-flow deep-ci-early deep-lookup-placed-check
+# The derivative's partition through placement against its own outline and constraints. Its
+# early sign-off runs stand in ci-early of the Makefile.
+.PHONY: deep-ci-flow deep-lookup-placed-check
 deep-ci-flow: deep-lookup-placed-check
 	CHECK_OUTLINE="$(DEEP_OUTLINE)" $(DEEP_ENV) $(MAKE) lookup-check $(DEEP_LOOKUP_VARS)
 
@@ -178,6 +187,3 @@ deep-lookup-placed-check: deep-lookup-place
 		$(PNR) flow/check_placed.tcl > $(DEEP_LOOKUP_BUILD)/check_placed.log 2>&1; status=$$?; \
 		grep -E '^(PASS|FAIL|check_placed)' $(DEEP_LOOKUP_BUILD)/check_placed.log; exit $$status
 
-deep-ci-early: deep-lookup-place deep-top-synth
-	signoff run signoff/atu_lookup_deep.toml --early $(DEEP_LOOKUP_BUILD)/placed.def --out $(CI_OUT)/lookup_deep_early
-	signoff run signoff/atu_top_deep.toml --early $(BUILD)/synth/atu_top_deep/netlist.v --out $(CI_OUT)/top_deep_early

@@ -43,11 +43,11 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.sum
 top-eco: $(TOP_BUILD)/eco.odb
 
 $(TOP_BUILD)/eco.sum: $(TOP_BUILD)/route.odb flow/top/eco.tcl $(TOP_SESSION) FORCE
-	$(call update_sum,views=$(TOP_LOOKUP_VIEWS))
+	$(call update_sum,views=$(TOP_LOOKUP_VIEWS)$(if $(ECO_PARTITION_HOLD_MARGIN_PS), partition_hold_margin=$(ECO_PARTITION_HOLD_MARGIN_PS)))
 
 $(TOP_BUILD)/eco.odb: private THREADS = 8
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.sum
-	$(call top_back_stage,flow/top/eco.tcl,eco)
+	$(if $(ECO_PARTITION_HOLD_MARGIN_PS),ECO_PARTITION_HOLD_MARGIN_PS=$(ECO_PARTITION_HOLD_MARGIN_PS)) $(call top_back_stage,flow/top/eco.tcl,eco)
 
 # FILL, NETLIST, PARASITICS, GDS AND PICTURE
 top-final: $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.png

@@ -58,7 +58,18 @@ proc size_limit_drivers {} {
 # times one corner a run, so its port budgets take another reference register
 # than this two-corner session does: the worst fabric input read 7 ps less
 # there at FF (+3.2 against +10.2 ps).
+#
+# Sign-off's extraction keeps each long clock wire from a column buffer to a
+# partition's clock pin as one resistor, where this session's splits it into 4 um
+# pieces, so sign-off reads the partition clock later at FF. On the 1,023-segment
+# top that took 16.7 ps from the fabric inputs of the south partitions, so its
+# flow asks more hold of every path into a partition (ECO_PARTITION_HOLD_MARGIN_PS).
+# Only this session sees that margin.
 set hold_margin 20.0
+if {[info exists ::env(ECO_PARTITION_HOLD_MARGIN_PS)]} {
+  set partition_inputs [get_pins -of_objects [get_cells u_lookup*] -filter "direction == input"]
+  set_path_margin -hold -to $partition_inputs $::env(ECO_PARTITION_HOLD_MARGIN_PS)
+}
 proc failing {} {
   set hold [expr {min([worst_slack -min -corner SS], [worst_slack -min -corner FF])}]
   return [list [expr {[worst_slack -max -corner SS] < 0}] [expr {$hold < $::hold_margin}] [electrical_violations]]
