@@ -56,19 +56,19 @@ atu_top_deep,bench_latency_cycles,17
 atu_top_deep,bench_lookup_rate_pct,100
 atu_top_deep,bench_update_cycles,2204
 atu_top_deep,bench_update_lookup_rate_pct,50
-atu_top_deep,cell_area_um2,3141.98
+atu_top_deep,cell_area_um2,3110.86
 atu_top_deep,core_area_um2,225793
 atu_top_deep,die_area_um2,228056
 atu_top_deep,excepted_endpoints,1300
 atu_top_deep,exceptions,18
-atu_top_deep,hold_slack_ns,0.004046
+atu_top_deep,hold_slack_ns,0.018794
 atu_top_deep,max_delays_ns,11
 atu_top_deep,period_ns,1
-atu_top_deep,power_mw,241.822
-atu_top_deep,setup_slack_ns,0.140707
+atu_top_deep,power_mw,242.253
+atu_top_deep,setup_slack_ns,0.089176
 atu_top_deep,synth_cells,14137
 atu_top_deep,timed_endpoints,20582
-atu_top_deep,wire_length_um,356196
+atu_top_deep,wire_length_um,375087
 atu_top_eco,bench_latency_cycles,15
 atu_top_eco,bench_lookup_rate_pct,100
 atu_top_eco,bench_update_cycles,1202
