@@ -11,10 +11,11 @@ FORCE:
 # A stage reruns only when the content of its inputs changes: each .sum holds their sha256
 # and the stage's settings, and is rewritten only when that text differs. STAGE_NOTE adds the
 # settings that a whole build takes from its caller, such as the speed grade's.
+# Builds that run side by side may check the same stamp, so each writes its own temporary file.
 define update_sum
-	@mkdir -p $(dir $@)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)$(if $(STAGE_NOTE), $(STAGE_NOTE))'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@mkdir -p $(dir $@); new=$@.$$$$.new; \
+		{ sha256sum $(filter-out FORCE,$^); echo '$(1)$(if $(STAGE_NOTE), $(STAGE_NOTE))'; } > $$new; \
+		if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 include $(wildcard flow/*.mk)
 include tools/scan.mk
@@ -25,22 +26,55 @@ all: lookup-final lookup-abstract top-final
 
 # SIGN-OFF
 # Every level from the committed files to GDS, the 1.1 top, the 1.2 GHz grade and the 1,023-segment
-# derivative included, the sign-off command on each level (partition first, since the top's level
-# check reads its report), then the project's own checks and the hand-offs.
-SIGNOFF_JOBS ?= 8
+# derivative included, the sign-off command on each level, then the project's own checks and the
+# hand-offs. The three builds run side by side, each one stage after another, with its sign-off
+# runs behind it: the partition first, since the top's level check reads its report, then its
+# tops together. The grade's top copies its pins from the 1.0 top, so its build waits for the
+# released one. Each run
+# keeps its own log, and make shows the runs' output a build at a time. The derivative is judged
+# with the release bars (DEEP_SIGNOFF_FLAGS), since release 1.3 ends with this run.
+SIGNOFF_JOBS ?= 4
+DEEP_SIGNOFF_JOBS ?= 6
+DEEP_SIGNOFF_FLAGS ?= --release
+SIGNOFF_LOGS := $(BUILD)/signoff_logs
 
-signoff: lookup-final lookup-abstract top-final sram-power eco-final eco-synth fast-all deep-all
-	signoff run signoff/atu_lookup.toml -j $(SIGNOFF_JOBS)
-	signoff run signoff/atu_top.toml -j $(SIGNOFF_JOBS)
-	signoff run signoff/atu_top_eco.toml -j $(SIGNOFF_JOBS)
-	signoff run signoff/atu_lookup_fast.toml -j $(SIGNOFF_JOBS)
-	signoff run signoff/atu_top_fast.toml -j $(SIGNOFF_JOBS)
-	signoff run signoff/atu_lookup_deep.toml -j $(SIGNOFF_JOBS)
-	signoff run signoff/atu_top_deep.toml -j $(SIGNOFF_JOBS)
+signoff: sram-power eco-src
+	@mkdir -p $(SIGNOFF_LOGS)
+	$(MAKE) -j 3 --output-sync=target signoff-released signoff-fast signoff-deep
 	$(MAKE) own-checks scan scan-final model-compare lookup-check lookup-rules top-check top-rules \
 		eco-checks eco-equiv eco-c6 eco-c6-bad eco-model-compare handoff \
 		fast-checks fast-equiv fast-handoff ir-share ir-share-bad \
 		deep-checks deep-checks-bad deep-ir-share deep-handoff
+
+# One level's sign-off run, with its verdict shown.
+define signoff_level
+	signoff run signoff/$(1).toml -j $(2) $(3) > $(SIGNOFF_LOGS)/$(1).log 2>&1; status=$$?; \
+		tail -2 $(SIGNOFF_LOGS)/$(1).log; exit $$status
+endef
+
+.PHONY: signoff-released signoff-released-build signoff-fast signoff-deep signoff-top signoff-top-eco
+signoff-released-build:
+	$(MAKE) -j 1 lookup-final lookup-abstract top-final eco-final eco-synth
+
+signoff-released: signoff-released-build
+	$(call signoff_level,atu_lookup,$(SIGNOFF_JOBS))
+	$(MAKE) -j 2 --output-sync=target signoff-top signoff-top-eco
+
+signoff-top:
+	$(call signoff_level,atu_top,$(SIGNOFF_JOBS))
+
+signoff-top-eco:
+	$(call signoff_level,atu_top_eco,$(SIGNOFF_JOBS))
+
+signoff-fast: signoff-released-build
+	$(MAKE) -j 1 fast-all
+	$(call signoff_level,atu_lookup_fast,$(SIGNOFF_JOBS))
+	$(call signoff_level,atu_top_fast,$(SIGNOFF_JOBS))
+
+signoff-deep:
+	$(MAKE) -j 1 deep-all
+	$(call signoff_level,atu_lookup_deep,$(DEEP_SIGNOFF_JOBS),$(DEEP_SIGNOFF_FLAGS))
+	$(call signoff_level,atu_top_deep,$(DEEP_SIGNOFF_JOBS),$(DEEP_SIGNOFF_FLAGS))
 
 # DERIVATIVE 1.3
 # The 1,023-segment unit (flow/deep.mk): both levels to GDS, the sign-off command on each,
@@ -64,6 +98,7 @@ pictures: lookup-final top-final fast-all deep-all
 	convert $(BUILD)/lookup/final.png -resize 640x doc/images/atu_lookup.png
 	convert $(BUILD)/top/final.png -resize 900x doc/images/atu_top.png
 	convert $(FAST_TOP_BUILD)/final.png -resize 900x doc/images/atu_top_fast.png
+	convert $(DEEP_LOOKUP_BUILD)/final.png -resize 640x doc/images/atu_lookup_deep.png
 	convert $(DEEP_TOP_BUILD)/final.png -resize 900x doc/images/atu_top_deep.png
 
 # SRAM POWER VIEWS
@@ -128,20 +163,28 @@ model:
 # CONTINUOUS INTEGRATION
 # The checks that every landing passes; README.rst names 'make ci' as the test command.
 CI_OUT := $(BUILD)/ci
-CI_JOBS ?= 8
+CI_JOBS ?= 2
 
 .PHONY: ci ci-model ci-function ci-flow ci-early lookup-placed-check
-ci: sram-power ci-model ci-function ci-flow ci-early
+ci: sram-power ci-model eco-src
+	$(MAKE) -j 6 --output-sync=target ci-function ci-layout
 
-ci-model:
-	python3 -m pytest -q model
+# The function runs read only the sources, so they run side by side, beside the layout checks,
+# whose builds run one after another. The 1,023-segment top's mutants take longest.
+CI_FUNCTION := atu_lookup atu_top atu_top_eco atu_lookup_deep atu_top_deep
+CI_JOBS_atu_top_deep := 4
 
-ci-function: eco-src
-	signoff run signoff/atu_lookup.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/lookup_function
-	signoff run signoff/atu_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/top_function
-	signoff run signoff/atu_top_eco.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/top_eco_function
-	signoff run signoff/atu_lookup_deep.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/lookup_deep_function
-	signoff run signoff/atu_top_deep.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/top_deep_function
+.PHONY: ci-layout $(addprefix ci-function-,$(CI_FUNCTION))
+ci-function: $(addprefix ci-function-,$(CI_FUNCTION))
+
+$(addprefix ci-function-,$(CI_FUNCTION)): ci-function-%:
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(or $(CI_JOBS_$*),$(CI_JOBS)) \
+		--out $(CI_OUT)/$*_function
+
+ci-layout:
+	$(MAKE) -j 1 ci-flow
+	$(MAKE) -j 1 ci-early-builds
+	$(MAKE) -j 7 --output-sync=target ci-early
 
 ci-flow: lookup-place lookup-check lookup-placed-check lookup-supply-vias-bad scan-lookup lookup-equiv top-equiv eco-c6-bad \
 	fast-lookup-check vt-share-bad ir-share-bad deep-ci-flow
@@ -151,9 +194,20 @@ lookup-placed-check: $(BUILD)/lookup/placed.odb
 		> $(BUILD)/lookup/check_placed.log 2>&1; status=$$?; \
 		grep -E '^(PASS|FAIL|check_placed)' $(BUILD)/lookup/check_placed.log; exit $$status
 
-ci-early: lookup-place top-synth eco-synth fast-lookup-place fast-top-synth deep-ci-early
-	signoff run signoff/atu_lookup.toml --early $(BUILD)/lookup/placed.def --out $(CI_OUT)/lookup_early
-	signoff run signoff/atu_top.toml --early $(BUILD)/synth/atu_top/netlist.v --out $(CI_OUT)/top_early
-	signoff run signoff/atu_top_eco.toml --early $(BUILD)/eco/synth/netlist.v --out $(CI_OUT)/top_eco_early
-	signoff run signoff/atu_lookup_fast.toml --early $(FAST_LOOKUP_BUILD)/placed.def --out $(CI_OUT)/lookup_fast_early
-	signoff run signoff/atu_top_fast.toml --early $(BUILD)/synth/atu_top_fast/netlist.v --out $(CI_OUT)/top_fast_early
+ci-early-builds: lookup-place top-synth eco-synth fast-lookup-place fast-top-synth deep-lookup-place deep-top-synth
+
+# Each early run reads a database or netlist that ci-early-builds left, and builds nothing.
+CI_EARLY := lookup top top_eco lookup_fast top_fast lookup_deep top_deep
+CI_EARLY_INPUT_lookup := $(BUILD)/lookup/placed.def
+CI_EARLY_INPUT_top := $(BUILD)/synth/atu_top/netlist.v
+CI_EARLY_INPUT_top_eco := $(BUILD)/eco/synth/netlist.v
+CI_EARLY_INPUT_lookup_fast := $(FAST_LOOKUP_BUILD)/placed.def
+CI_EARLY_INPUT_top_fast := $(BUILD)/synth/atu_top_fast/netlist.v
+CI_EARLY_INPUT_lookup_deep := $(DEEP_LOOKUP_BUILD)/placed.def
+CI_EARLY_INPUT_top_deep := $(BUILD)/synth/atu_top_deep/netlist.v
+
+.PHONY: ci-early-builds $(addprefix ci-early-,$(CI_EARLY))
+ci-early: $(addprefix ci-early-,$(CI_EARLY))
+
+$(addprefix ci-early-,$(CI_EARLY)): ci-early-%:
+	signoff run signoff/atu_$*.toml --early $(CI_EARLY_INPUT_$*) -j 2 --out $(CI_OUT)/$*_early
