@@ -170,8 +170,10 @@ ci: sram-power ci-model eco-src
 	$(MAKE) -j 6 --output-sync=target ci-function ci-layout
 
 # The function runs read only the sources, so they run side by side, beside the layout checks,
-# whose builds run one after another. The 1,023-segment top's mutants take longest.
+# whose builds run one after another. The tops' mutants take longest, so they get more cores.
 CI_FUNCTION := atu_lookup atu_top atu_top_eco atu_lookup_deep atu_top_deep
+CI_JOBS_atu_top := 3
+CI_JOBS_atu_top_eco := 3
 CI_JOBS_atu_top_deep := 4
 
 .PHONY: ci-layout $(addprefix ci-function-,$(CI_FUNCTION))
