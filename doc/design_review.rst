@@ -14,7 +14,10 @@ D5 come from an independent reading of the plan of the 1,023-segment derivative
 (plan, section Derivative 1.3) against the requirements and the derivative's
 targets, with its budgets recomputed, held while the RTL was first made
 depth-settable and before the derivative's first placement. D6 to D8 are the
-cases that follow the depth, worked in the same section.
+cases that follow the depth, worked in the same section. D9 to D19 come from an
+independent reading of the README's derivative section and the integration
+notes against the run records and the sign-off reports, before the
+clean-checkout run of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -417,3 +420,93 @@ cases that follow the depth, worked in the same section.
        plus 40 ns of cycles: 64 at 511 and 1.0 ns, 73 for the 1.2 GHz grade,
        66 for the derivative.
      - The reset runs of every build's benches at their own minimum.
+   * - D9
+     - The README's derivative table gave SIGNOFF PASS at both levels and
+       "signed off with the release bars", while the only full run of the top
+       on the layouts of c2c7d62 failed its record check (setup and wire
+       length against the first pass's figures) and no run used
+       ``--release``.
+     - high
+     - The figures were recorded by the sign-off command (``--record``), and
+       ``make signoff`` judges both derivative levels with ``--release``. The
+       table gives the verdicts of the clean-checkout run.
+     - The clean-checkout ``make signoff`` of release 1.3.
+   * - D10
+     - The README's status still gave CI at 0028cca and said later commits
+       changed only documents, after layout scripts and CI had changed; the
+       Releases table had no 1.3 row.
+     - medium
+     - Status, Releases and the opening paragraph name release 1.3, its
+       commit and the last CI measured.
+     - README, section Status.
+   * - D11
+     - The hand-off views of the derivative were recorded only for the first
+       pass, before the 2.56 um straps and the hold margin.
+     - medium
+     - ``make deep-handoff`` was run on the layouts of c2c7d62, and is part of
+       ``make signoff``.
+     - ``make deep-handoff`` in the working build and in the clean-checkout
+       run.
+   * - D12
+     - The plan's section on the derivative's power grid still gave 5.12 um
+       M7 straps, the locked 3.0% and a pending row, against the lock's
+       1.5%, an empty pending list and 2.56 um in ``flow/deep.mk``.
+     - medium
+     - The plan gives the 2.56 um straps, the drops of both levels and the
+       corrected lock.
+     - ``make deep-ir-share``.
+   * - D13
+     - Run records named commits of working branches (7c67f6b, fd66d3f and
+       others) that are not on main.
+     - low
+     - The records add the DEF hash of each layout, by which a rebuild on
+       main can be matched, and say that those commits were made on working
+       branches.
+     - None beyond the records.
+   * - D14
+     - Figures of the derivative's final layout (insertion and skew, SLVT
+       share, routed cells, power, longest chain, model comparison)
+       appeared in the README and the integration notes but in no run
+       record, and the runs table had no row for the final layout.
+     - medium
+     - The release record gives the own checks' report lines for the
+       layouts of c2c7d62, and the runs table its rows.
+     - Run record "Release 1.3: the 1,023-segment derivative".
+   * - D15
+     - The integration notes gave no ``pclk`` skew although it was measured,
+       described the ``pclk`` trunk as crossing the keep-out (it runs north
+       of it), gave the model comparison's bar instead of its result, and
+       left out the flat-timing extraction caveat, the unbuffered scan-out
+       wires, the SRAM power caveat, the partition's widened ports and
+       budgets, and that the ``ID`` register does not show the depth.
+     - medium
+     - The integration section gives each of them. The ``ID`` register stays
+       as frozen, and the README lists it as open.
+     - ``doc/integration.rst``, section 1,023-segment derivative.
+   * - D16
+     - The README's open list dropped the bench time, while the last full
+       run of the top still noted 64 s of bench runs.
+     - low
+     - The item stays open until a sign-off run shows the runs under 40 s.
+     - The top's sign-off note on bench time.
+   * - D17
+     - The README compared routed cells with sign-off's planned sizes, whose
+       bar is on synthesized cells.
+     - low
+     - The row gives synthesized and routed cells, with the planned sizes and
+       sign-off's bar.
+     - Sign-off's size check.
+   * - D18
+     - The plan counts 1,051 cycles from ``rst_n`` rising to the ports
+       opening, and the benches measure 1,079 (537 against 567 at 511), so
+       the count misses about 28 cycles and the margin to the 1,100 of the
+       Interface document is 21 cycles, not 49.
+     - medium
+     - The plan gives the measured figure beside its count and the margin
+       that it leaves; the missing cycles are not yet derived.
+     - The top bench's reset runs (ports open within 1,100 cycles).
+   * - D19
+     - A run record cited the first-pass record by a title it does not have.
+     - low
+     - The citation uses the record's title.
+     - None beyond the records.

@@ -21,6 +21,12 @@ The 1.2 GHz grade (release 1.2) is a second build of the 1.1 unit for a
 ``build/handoff_fast/`` under the same names. Section 1.2 GHz grade gives what
 differs from 1.1.
 
+The 1,023-segment derivative (release 1.3) is the 1.1 unit with a table of
+twice the depth. ``make deep-handoff`` writes its views into
+``build/handoff_deep/`` under the same names, and section 1,023-segment
+derivative gives what differs. It has an outline, pins and bumps of its own,
+so it does not go where the 1.0 top goes.
+
 Views
 -----
 
@@ -256,3 +262,144 @@ session, with the grade's constraints, so their arcs carry the new clock tree
 and cells. The hand-off SDCs hold the grade's period and budgets as plain
 values. A chip that integrated 1.1 takes the grade with the same floorplan,
 bumps and routing to the pins, and a ``clk`` of 1.2 GHz.
+
+1,023-segment derivative
+------------------------
+
+The derivative is built from the 1.1 RTL with ``ATU_DEPTH=1023`` at 1.0 GHz,
+so that each fabric port translates through up to 1,023 segments. Its ports
+are those of 1.1 with the same names and widths. The figures below come from
+the layouts of commit c2c7d62 (run record "Release 1.3: the 1,023-segment
+derivative").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.1
+     - 1,023-segment derivative
+   * - Table depth, latency
+     - 511 segments, 15 ``clk`` cycles
+     - 1,023 segments, 17 ``clk`` cycles
+   * - Outline of ``atu_top``
+     - 550.944 x 275.472 um (151,770 um2)
+     - 675.36 x 337.68 um (228,056 um2)
+   * - Outline of ``atu_lookup``
+     - 126.144 x 93.96 um, 7 SRAM macros
+     - 157.248 x 124.2 um (19,530 um2), 11 SRAM macros
+   * - TSV keep-out
+     - 207 x 44 um at x 35.7 to 242.7 um, y 115.7 to 159.7 um
+     - 261 x 52.38 um at x 39.85 to 300.85 um, y 142.65 to 195.03 um
+   * - ``rst_n`` minimum low time
+     - 64 ``clk`` cycles and 4 ``pclk`` periods
+     - 66 ``clk`` cycles and 4 ``pclk`` periods
+   * - Ports open after ``rst_n`` rises
+     - within 600 ``clk`` cycles
+     - within 1,100 ``clk`` cycles
+   * - Longest insert or delete, to ``STATUS`` read back
+     - 1,242 ``clk`` cycles at most
+     - 2,274 ``clk`` cycles at most (2,204 measured)
+   * - ``STATUS.count``
+     - bits 24 to 16
+     - bits 25 to 16
+   * - Scan port budgets in ``func``
+     - 350 ps in, 400 ps out
+     - 200 ps each way
+   * - Top M7 supply straps
+     - 5.12 um pitch
+     - 2.56 um pitch
+   * - Power at full rate, TT
+     - 161.8 mW
+     - 242.3 mW (each partition 29.0 mW)
+   * - Static IR drop, top and partition
+     - 1.48% and 0.48%
+     - 1.47% on VDD (1.45% on VSS) and 0.49%
+
+Pins follow the rules of 1.0 at the larger size. The fabric ports sit four on
+the north edge and four on the south edge, each over its partition (x 88.2 to
+623.5 um). APB, ``pclk``, ``rst_n``, ``presetn`` and ``irq_fault`` are on the
+west edge at the spine (y 132.3 to 202.9 um), ``clk`` on the north edge at x
+342.0 um over the channel between columns 2 and 3, and the scan ports on the
+east edge at the spine (y 132.3 to 205.4 um). Every fourth M7 track is kept
+free for the chiplet, as in 1.0. The keep-out is taller than in 1.0 so that it
+ends west of the spine-side pins of partitions 1 and 5, and it holds no cells
+and no signal wires.
+
+The bumps follow the 1.0 rule: each rail's bumps 40 um apart on its own M9
+straps, the two rails offset by half a step, none over the keep-out. There are
+129 ``VDD`` and 116 ``VSS`` bumps, listed with their feed points in
+``signoff/atu_top_deep.power.toml``. The top drops 1.47% on ``VDD`` and
+1.45% on ``VSS`` up to the partitions' M6 supply pins, worst at
+``u_lookup3`` and ``u_lookup5``, and the partition drops 0.49% alone, so the
+unit drops at most 1.96% through both levels. Each share is within 1.5%.
+
+Insertion and skew across both levels, from the clock pin to every register
+and macro clock pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Insertion
+     - Skew
+   * - ``clk``
+     - SS
+     - 472.1 ps
+     - 62.5 ps
+   * - ``clk``
+     - FF
+     - 294.0 ps
+     - 45.7 ps
+
+``pclk`` reaches only the top's registers: 285.1 ps of insertion with 3.2 ps
+of skew at SS, 187.1 ps and 3.9 ps at FF (the top's final clock report,
+``build/top_deep/final_clock.txt``). Its trunk runs past the keep-out to the
+north in one wire, with a relay buffer in the channel north of the keep-out's
+centre, since the gaps beside the keep-out hold no rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``atu_lookup``
+     - ``atu_top``
+   * - Setup slack at SS
+     - +170.3 ps
+     - +89.2 ps
+   * - Hold slack, worst corner
+     - +15.4 ps (FF)
+     - +18.8 ps (FF)
+   * - Utilization
+     - 51.8%
+     - channels of 10.08 um
+
+Flat timing of both levels (``make deep-own``) reads setup +80.3 ps at SS and
+hold +16.3 ps at FF over the whole unit. It uses the flow's extraction, which
+splits the long clock wires from the column buffers to the partition clock
+pins into short pieces where sign-off's keeps each as one resistor, so across
+those pins flat timing reads up to about 14 ps more hold than sign-off would.
+The top's own layout therefore keeps 14 ps more hold on every path into a
+partition (run record "Release 1.3: the 1,023-segment derivative",
+section Hold of the top).
+
+The top's Liberty views are compared with flat timing as for 1.1 (``make
+deep-model-compare`` on the layouts of c2c7d62). At the outputs they are within
+1.3 ps of it, and at the inputs 14.9 to 59.4 ps pessimistic, for setup and
+hold alike; they are nowhere optimistic.
+
+The scan-out wires from the west partitions to the scan pins on the east edge
+run up to 415 um with no repeater. The worst, ``scan_out[26]``, keeps +118.7 ps
+in ``func`` at sign-off, and the flow's own timing reads a slew of about
+1.1 ns at its pin. In ``shift`` mode the 144 chains run as in 1.0, and the
+longest has 301 flops.
+
+The partition's own views differ from 1.1 in more than size. Its update ports
+``upd_dst``, ``upd_src`` and ``upd_rank`` are 10 bits wide, its spine budgets
+are 560 ps each way (500 ps at 511), and its 171 spine-side pins take the east
+24 um of its spine-side edge. The ``ID`` register reads the same value at both
+depths, so software cannot tell the two units apart by it.
+
+As for 1.1, the power and drop figures rest on the plan's SRAM power, and
+every slack on a path through a macro on the kit's typical-only SRAM views.
+The derivative's drop with the kit's SRAM figure has not been run.

@@ -1217,7 +1217,9 @@ The top bench measures both longest commands.
 
 After a core reset the engine clears 1,023 positions, so the ports open 3 + 1
 + 1,023 + 20 + 4 = 1,051 cycles after ``rst_n`` rises. The Interface document
-gives 1,100 for the derivative (600 at 511).
+gives 1,100 for the derivative (600 at 511). The top bench measures 1,079
+cycles (567 at 511, against a count of 537), so this count misses about 28
+cycles that are not yet derived, and the window keeps 21 cycles of margin.
 
 The core reset's drain is the latency, so its minimum is 3 + 5 + 17 + 1 = 26
 ``clk`` cycles plus 4 ``pclk`` periods, which is 66 cycles at 1.0 ns (64 at
@@ -1304,26 +1306,23 @@ Power grid and IR shares
 
 The grid is the 1.0 grid at the new size: partition M5 and M6 straps, the
 top's M8 and M9 mesh with the bump array at the same pitch over the larger die
-and none over the keep-out, and one-track M7 straps at 5.12 um. The SRAM power
-under the rule is 18 mW a partition and 144 mW for the unit (80 mW at 511).
+and none over the keep-out, and one-track M7 straps at 2.56 um, as in the
+1.2 GHz grade. The SRAM power under the rule is 18 mW a partition and 144 mW
+for the unit (80 mW at 511).
 
 As section Power and IR drop shows, each level's sign-off reading is its own
 share, because the top's run ends at the partitions' M6 straps. The locked
-limits of the derivative put 1.5% on the partition's reading and 3.0% on the
-top's, on the premise that the top's reading is the total of both levels. 3.0%
-on the top's own share would allow it twice the requirement's 1.5%, so this
-limit misstates the requirement. It stays as locked, is listed in
-``signoff/pending``, and ``make deep-ir-share`` holds the top's reading to
-1.5% and the sum of both readings to 3.0%.
+limits put 1.5% on each reading, and ``make deep-ir-share`` holds the sum of
+both readings to 3.0%.
 
-The first pass measured the partition at 0.49% and the top at 1.77% on VDD
-(1.73% on VSS), 2.26% through both levels. The partition's drop hardly grows,
-because the new macros stand close to its straps, but the top reads 0.29
-points more than at 511 and is over its 1.5% share. As in the 1.2 GHz grade,
-most of the top's drop is in the one-track M7 straps, so the next pass halves
-their pitch to 2.56 um. A trial of that layout passed every check that could
-judge it, but its sign-off power left out the partitions, so its drop is not
-yet measured, and the miss stays listed.
+The first pass, with the M7 straps at 5.12 um, measured the partition at 0.49%
+and the top at 1.77% on VDD (1.73% on VSS), over the top's share. Sign-off
+loads each partition at the middle of its M6 straps, so the partitions are the
+worst nodes of the top, and the drop there is set by the ladder of M6 strap
+segments and one-track M7 straps around that point. Halving the M7 pitch
+halves the spacing of that ladder. At 2.56 um the top reads 1.47% on VDD and
+1.45% on VSS, and both levels together 1.96% (run record "Release 1.3: the
+1,023-segment derivative", section IR drop of the top).
 
 RTL freeze of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -10,6 +10,12 @@ and the top takes its outline from the partition's abstract. This record
 covers the trial at placement, four routed passes, the sign-off runs and the
 project's own checks. The plan's section Derivative 1.3 gives the design.
 
+Commits 210f268, 5f06221, 7c67f6b, 8007cbb, adba5c7, f4b827c and fd66d3f
+named below were made on working branches and reached main as cherry-picks
+under other hashes. The layouts signed off here are therefore also named by
+their DEF hashes: ``c29d8d8b25329aea`` for the partition and
+``780057adb5c63534`` for the top.
+
 Partition floorplan
 -------------------
 

@@ -6,8 +6,8 @@ The derivative is the 1.1 unit at a table depth of 1,023. The define
 the levels, widths, pipeline, record banking, read-ahead and move buffer follow
 from it (plan, section Derivative 1.3). This record covers the RTL change, its
 proof that the released levels are unchanged, the models and the benches at
-both depths. The layouts are in the run record "First full pass of the
-derivative".
+both depths. The layouts are in the run record "Derivative 1.3: first pass of the
+1,023-segment unit".
 
 Released levels unchanged
 -------------------------
