@@ -267,6 +267,47 @@ runs that decided something are in this folder, named by date and subject.
      - 0
      - 0 (default draw)
      - 3,078
+   * - ``atu_lookup_deep`` sign-off, same layout rebuilt
+     - c2c7d62
+     - partition 1.3
+     - sign-off, SIGNOFF PASS; DRC ``--seed 2``, ``3``, ``4``
+     - +170.3
+     - 0
+     - +15.4
+     - 0
+     - 0 (four draws)
+     - 2,881
+   * - ``atu_top_deep``, M7 at 2.56 um, hold margin into the partitions
+     - c2c7d62
+     - top 1.3
+     - sign-off: all checks pass but the record (first-pass figures); IR 1.47%;
+       figures recorded at 113ed47; DRC ``--seed 2``
+     - +89.2
+     - 0
+     - +18.8
+     - 0
+     - 0 (two draws)
+     - 3,111
+   * - ``atu_top_deep`` trial, M7 at 1.28 um
+     - c2c7d62 with the pitch at 1.28 um
+     - top 1.3
+     - grid stage: PSM-0069, partitions' VSS cut off
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``atu_top_deep`` trial, scan-out nets on M4 to M7
+     - c2c7d62 with the layer range
+     - top 1.3
+     - final (flow), not kept
+     - +61.3 (flow)
+     - 0
+     - +20.0 (flow)
+     - 0
+     -
+     -
 
 Records
 -------
@@ -301,3 +342,6 @@ Records
   at both depths
 - ``2026-12-24-deep-first-pass.rst``: the derivative's floorplans, keep-out,
   spine budgets, clock relay, M7 pitch, sign-off of both levels and own checks
+- ``2026-12-24-release-1.3.rst``: the top's IR share and hold fixed at their
+  causes, the bench time, CI side by side, the DRC draws of the derivative,
+  the released levels rebuilt, and the clean-checkout run of release 1.3
