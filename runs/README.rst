@@ -285,7 +285,7 @@ runs that decided something are in this folder, named by date and subject.
      - +89.2
      - 0
      - +18.8
-     - 0
+     - 7 at global route, 0 after
      - 0 (two draws)
      - 3,111
    * - ``atu_top_deep`` trial, M7 at 1.28 um
