@@ -489,6 +489,8 @@ module atu_top_tb;
 
   // APB MASTER
   realtime apb_end_time;
+  realtime apb_free_time = -1.0;        // falling pclk edge at which the last transfer ended
+  longint  apb_events = 0;              // CMD writes and reset pulses so far
 
   // Transfers run in one process, which keeps the bench small once the simulator
   // inlines its tasks.
@@ -530,8 +532,11 @@ module atu_top_tb;
                               output bit ended);
     int waits;
     bit reset_seen;
-    if (!at_once)
+    // A transfer that follows another in the same time step starts at once, back to back
+    if (!at_once && $realtime != apb_free_time)
       @(negedge pclk);
+    if (write && addr == REG_CMD)
+      apb_events++;
     apb_psel = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite = write;
@@ -561,6 +566,7 @@ module atu_top_tb;
         @(posedge pclk);
         apb_end_time = $realtime;
         @(negedge pclk);
+        apb_free_time = $realtime;
         break;
       end
       if (reset_seen && presetn !== 1'b1 && waits >= 3)
@@ -614,11 +620,15 @@ module atu_top_tb;
   realtime status_time;
   realtime command_time;
   int      last_command_cycles;
+  status_t ready_status;                // last STATUS read that showed the command port ready
+  longint  ready_events = -1;           // apb_events before that read began
 
   task automatic read_status(output status_t status);
     logic [31:0] data;
     bit          slverr;
     bit          ended;
+    longint      events;
+    events = apb_events;
     apb_access(1'b0, REG_STATUS, 32'h0, 1'b0, data, slverr, ended);
     status.valid = ended && !slverr;
     status.busy = data[0];
@@ -629,11 +639,21 @@ module atu_top_tb;
     status.seq = data[7];
     status.count = int'(data[16+:LEVELS]);
     status_time = apb_end_time;
+    ready_events = -1;
+    if (status.valid && status.ready && !status.busy && !status.core_reset) begin
+      ready_status = status;
+      ready_events = events;
+    end
   endtask
 
+  // A STATUS read that showed the port ready stands until the next CMD write or reset pulse
   task automatic wait_command_port(output status_t status);
     int reads;
     reads = 0;
+    if (ready_events == apb_events && rst_n === 1'b1 && presetn === 1'b1) begin
+      status = ready_status;
+      return;
+    end
     forever begin
       read_status(status);
       if (status.valid && status.ready && !status.busy && !status.core_reset)
@@ -741,6 +761,8 @@ module atu_top_tb;
   endfunction
 
   // Run one insert or delete against the model
+  bit       prefetch_valid = 1'b0;      // fields of the next insert, written while this command runs
+  segment_t prefetch_segment;
   int       update_go_op;
   segment_t update_go_segment;
   bit       update_go_measure;
@@ -788,6 +810,11 @@ module atu_top_tb;
     if (measure)
       open_update_window();
     issue_command(32'(op), accepted, seq);
+    // The crossing holds the fields of a command from its CMD write, so the next ones may follow now
+    if (prefetch_valid) begin
+      write_segment(prefetch_segment);
+      prefetch_valid = 1'b0;
+    end
     if (!accepted) begin
       fail($sformatf("%0s of bound %h refused at CMD", op == OP_INSERT ? "insert" : "delete", segment.bound));
       update_window = 1'b0;
@@ -854,26 +881,46 @@ module atu_top_tb;
     return segment;
   endfunction
 
-  // Append count segments spread over the host space
+  // Entry of a fill; fifteen in sixteen keep the fields of the entry before, so only the bound is written
+  function automatic segment_t fill_entry(inout logic [63:0] state, input int index, input int count,
+                                          input segment_t previous);
+    segment_t segment;
+    segment = fill_segment(state, index, count);
+    if (index % 16 != 0) begin
+      segment.length = previous.length == 0 ? segment.length : previous.length;
+      segment.target = previous.target;
+      segment.read = previous.read;
+      segment.write = previous.write;
+      if (segment_bad(segment))
+        segment = fill_segment(state, index, count);
+    end
+    return segment;
+  endfunction
+
+  // Append count segments spread over the host space. Each insert follows the
+  // STATUS read that ends the one before, and its fields are written while that
+  // one runs.
   task automatic fill_table(int count, bit measure);
     logic [63:0] state;
     segment_t    segment;
+    segment_t    next;
     int          result;
     state = seed_state(seed, 11);
+    next = '{bound: '0, length: field_shadow_length(), target: field_shadow_target(),
+             read: field_shadow[6][0], write: field_shadow[6][1]};
+    next = fill_entry(state, table_count[table_now], count, next);
     for (int i = table_count[table_now]; i < count; i++) begin
-      segment = fill_segment(state, i, count);
-      if (i % 16 != 0) begin
-        segment.length = field_shadow_length() == 0 ? segment.length : field_shadow_length();
-        segment.target = field_shadow_target();
-        segment.read = field_shadow[6][0];
-        segment.write = field_shadow[6][1];
-        if (segment_bad(segment))
-          segment = fill_segment(state, i, count);
+      segment = next;
+      if (i + 1 < count) begin
+        next = fill_entry(state, i + 1, count, segment);
+        prefetch_segment = next;
+        prefetch_valid = 1'b1;
       end
       run_update(OP_INSERT, segment, measure, result);
       if (error_count > 0)
         break;
     end
+    prefetch_valid = 1'b0;
   endtask
 
   // FAULT LOG AND COUNTERS
@@ -991,6 +1038,7 @@ module atu_top_tb;
 
   task automatic core_reset_pulse();
     rst_n = 1'b0;
+    apb_events++;
     core_reset_edges = 0;
     core_resets++;
     #(core_reset_ns);
@@ -1000,6 +1048,7 @@ module atu_top_tb;
 
   task automatic apb_reset_pulse();
     presetn = 1'b0;
+    apb_events++;
     apb_reset_edges = 0;
     apb_resets++;
     #(apb_reset_ns);
@@ -1521,7 +1570,7 @@ module atu_top_tb;
 
   task automatic sweep_resets(bit core, bit apb, int steps);
     for (int step = 0; step < steps; step++)
-      insert_across_reset(core, apb, step, -1);
+      insert_across_reset(core, apb, step, -1, 1'b1);
   endtask
 
   // Start a CMD write with a reset pulse after the delay, then access in the first cycle after it
@@ -1558,8 +1607,12 @@ module atu_top_tb;
       fail($sformatf("ID read in the first cycle after reset: ended %0d error %0d data %h", ended, slverr, data));
   endtask
 
+  function automatic segment_t across_segment(int step);
+    return make_segment(34'h4_0000 + 34'(step) * 34'h100, 35'h20, 36'h1000 + 36'(step), 1'b1, 1'b1);
+  endfunction
+
   // One insert across a reset, at an offset drawn from the step or aimed at a cycle of the command transfer
-  task automatic insert_across_reset(bit core, bit apb, int step, int index);
+  task automatic insert_across_reset(bit core, bit apb, int step, int index, bit more);
     segment_t segment;
     status_t  status;
     bit       accepted;
@@ -1568,7 +1621,7 @@ module atu_top_tb;
     int       count_before;
 
     count_before = table_count[table_now];
-    segment = make_segment(34'h4_0000 + 34'(step) * 34'h100, 35'h20, 36'h1000 + 36'(step), 1'b1, 1'b1);
+    segment = across_segment(step);
     write_segment(segment);
     wait_command_port(status);
     seq = !status.seq;
@@ -1585,7 +1638,12 @@ module atu_top_tb;
       if (status.result != RESULT_OK && status.result != RESULT_ABORTED)
         fail($sformatf("insert pending through a core reset ended with result %0d", status.result));
     end
+
+    // After a core reset the next insert's fields go in while the table clears.
+    // After presetn alone STATUS is read at once, as a stale count must show.
+    segment.bound = segment.bound + 34'h10;
     if (core) begin
+      write_segment(segment);
       check_after_core_reset();
     end else begin
       wait_command_port(status);
@@ -1598,8 +1656,11 @@ module atu_top_tb;
       end
     end
 
-    // the next command is not confused with the last one
-    segment.bound = segment.bound + 34'h10;
+    // the next command is not confused with the last one, and the next step's fields follow it
+    if (more) begin
+      prefetch_segment = across_segment(step + 1);
+      prefetch_valid = 1'b1;
+    end
     insert(segment, insert_result(segment));
     probe(segment.bound, 12'h3, 1'b0);
     drain_probes();
@@ -1922,7 +1983,7 @@ module atu_top_tb;
     record_t records [$];
 
     for (int index = 0; index < CYCLES_COMMAND; index++)
-      insert_across_reset(core, apb, first_step + index, index);
+      insert_across_reset(core, apb, first_step + index, index, index + 1 < CYCLES_COMMAND);
 
     set_traffic(MODE_IDLE);
     drain_ports();
