@@ -19,7 +19,7 @@
      end
    endfunction
  
-@@ -1559,6 +1562,13 @@
+@@ -1600,6 +1603,13 @@
      probe(34'h6001, 12'h2, 1'b1);
      drain_probes();
  
@@ -33,7 +33,7 @@
      sweep_resets(1'b1, 1'b0, 12);
      sweep_cycles(1'b1, 1'b0, 12);
      set_traffic(MODE_IDLE);
-@@ -1667,11 +1677,9 @@
+@@ -1708,11 +1718,9 @@
    endtask
  
    // STATUS LOOP
@@ -47,7 +47,7 @@
    logic [1:0]  loop_taken_seen;
    logic        loop_offer;
    logic [1:0]  loop_presetn;
-@@ -1680,14 +1688,12 @@
+@@ -1721,14 +1729,12 @@
    logic        loop_taken;
    longint      loop_capture_ps;         // last pclk edge that took the bundle
    longint      loop_period_ps;          // from the capture before it
@@ -64,7 +64,7 @@
    end
  
    always @(posedge pclk) begin
-@@ -1699,9 +1705,15 @@
+@@ -1740,9 +1746,15 @@
        loop_now = $realtime;
        loop_period_ps = longint'(loop_now * 1000.0) - loop_capture_ps;
        loop_capture_ps = longint'(loop_now * 1000.0);
@@ -80,7 +80,7 @@
    // TRANSFER CYCLES
    // Edges are counted from the RTL: the request through two clk flops and the
    // accepting edge, start and settling, the acknowledge through two pclk flops,
-@@ -2001,6 +2013,168 @@
+@@ -2042,6 +2054,168 @@
        snapshot_across_reset(core, apb, index);
    endtask
  
@@ -249,7 +249,7 @@
    task automatic test_reset_apb();
      segment_t    segment;
      segment_t    second;
-@@ -2124,6 +2298,11 @@
+@@ -2165,6 +2339,11 @@
      delete(34'h18, RESULT_OK);
      delete(34'h10, RESULT_OK);
  
@@ -261,7 +261,7 @@
      sweep_resets(1'b0, 1'b1, 12);
      sweep_cycles(1'b0, 1'b1, 12);
      set_traffic(MODE_IDLE);
-@@ -2166,6 +2345,14 @@
+@@ -2207,6 +2386,14 @@
      #(0.66);
      both_reset_pulse();
      check_after_core_reset();
@@ -276,7 +276,7 @@
      sweep_resets(1'b1, 1'b1, 6);
      sweep_cycles(1'b1, 1'b1, 6);
      set_traffic(MODE_IDLE);
-@@ -2322,3 +2509,4 @@
+@@ -2363,3 +2550,4 @@
    end
  
  endmodule

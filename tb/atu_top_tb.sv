@@ -487,6 +487,12 @@ module atu_top_tb;
     probe_write.push_back(write);
   endtask
 
+  // With every port taking a request each cycle, eight probes in a row reach eight different ports
+  task automatic probe_ports(logic [33:0] page, logic [11:0] offset);
+    for (int n = 0; n < PORTS; n++)
+      probe(page, offset, n[0]);
+  endtask
+
   // APB MASTER
   realtime apb_end_time;
   realtime apb_free_time = -1.0;        // falling pclk edge at which the last transfer ended
@@ -1279,7 +1285,7 @@ module atu_top_tb;
     // a segment of 2^34 pages covers the whole host space
     insert(make_segment(34'h0, 35'h4_0000_0000, 36'hC_0000_0000, 1'b1, 1'b1), RESULT_OK);
     probe(34'h3_FFFF_FFFF, 12'hABC, 1'b0);
-    probe(34'h3_FFFF_FFFF, 12'hFFF, 1'b1);
+    probe_ports(34'h3_FFFF_FFFF, 12'hFFF);
     probe(34'h0, 12'h0, 1'b0);
     probe(34'h2_0000_0000, 12'h1, 1'b1);
     drain_probes();
@@ -1296,9 +1302,44 @@ module atu_top_tb;
     for (int perm = 0; perm < 4; perm++)
       delete(34'h10_0000 * 34'(perm + 1), RESULT_OK);
 
+    single_bit_lengths();
+
     set_traffic(MODE_IDLE);
     drain_ports();
     check_counters(1'b0);
+  endtask
+
+  // Segments of every single-bit length below 2^34, each looked up on every
+  // port at its last page and at the first page past it, so that the limit
+  // compare of each partition decides at every bit. 2^33 goes alone, and 1 to
+  // 2^32 stand together, each bound past the first page after the one below.
+  task automatic single_bit_lengths();
+    logic [33:0] bound;
+    logic [33:0] next_bound;
+    segment_t    segment;
+
+    segment = make_segment(34'h1_0000_0000, 35'h2_0000_0000, 36'h0, 1'b1, 1'b1);
+    insert(segment, RESULT_OK);
+    probe_ports(segment.bound + 34'h1_FFFF_FFFF, 12'h9);
+    probe_ports(segment.bound + 34'h2_0000_0000, 12'h9);
+    drain_probes();
+    delete(segment.bound, RESULT_OK);
+
+    bound = '0;
+    for (int bit_index = 0; bit_index <= 32; bit_index++) begin
+      segment = make_segment(bound, 35'h1 << bit_index, 36'h1000 * 36'(bit_index), 1'b1, 1'b1);
+      next_bound = bound + (34'h1 << bit_index) + 34'h1;
+      if (bit_index < 32) begin
+        prefetch_segment = make_segment(next_bound, 35'h1 << (bit_index + 1), 36'h1000 * 36'(bit_index + 1),
+                                        1'b1, 1'b1);
+        prefetch_valid = 1'b1;
+      end
+      insert(segment, RESULT_OK);
+      probe_ports(bound + (34'h1 << bit_index) - 34'h1, 12'h7);
+      probe_ports(bound + (34'h1 << bit_index), 12'h8);
+      bound = next_bound;
+    end
+    drain_probes();
   endtask
 
   task automatic drain_probes();
