@@ -19,8 +19,8 @@
      end
    endfunction
  
-@@ -1600,6 +1603,13 @@
-     probe(34'h6001, 12'h2, 1'b1);
+@@ -1666,6 +1669,13 @@
+     probe(34'h5008, 12'h1, 1'b0);
      drain_probes();
  
 +    // status crossing
@@ -33,7 +33,7 @@
      sweep_resets(1'b1, 1'b0, 12);
      sweep_cycles(1'b1, 1'b0, 12);
      set_traffic(MODE_IDLE);
-@@ -1708,11 +1718,9 @@
+@@ -1774,11 +1784,9 @@
    endtask
  
    // STATUS LOOP
@@ -47,7 +47,7 @@
    logic [1:0]  loop_taken_seen;
    logic        loop_offer;
    logic [1:0]  loop_presetn;
-@@ -1721,14 +1729,12 @@
+@@ -1787,14 +1795,12 @@
    logic        loop_taken;
    longint      loop_capture_ps;         // last pclk edge that took the bundle
    longint      loop_period_ps;          // from the capture before it
@@ -64,7 +64,7 @@
    end
  
    always @(posedge pclk) begin
-@@ -1740,9 +1746,15 @@
+@@ -1806,9 +1812,15 @@
        loop_now = $realtime;
        loop_period_ps = longint'(loop_now * 1000.0) - loop_capture_ps;
        loop_capture_ps = longint'(loop_now * 1000.0);
@@ -80,7 +80,7 @@
    // TRANSFER CYCLES
    // Edges are counted from the RTL: the request through two clk flops and the
    // accepting edge, start and settling, the acknowledge through two pclk flops,
-@@ -2042,6 +2054,168 @@
+@@ -2108,6 +2120,168 @@
        snapshot_across_reset(core, apb, index);
    endtask
  
@@ -247,11 +247,11 @@
 +  endtask
 +
    task automatic test_reset_apb();
-     segment_t    segment;
-     segment_t    second;
-@@ -2165,6 +2339,11 @@
-     delete(34'h18, RESULT_OK);
-     delete(34'h10, RESULT_OK);
+     status_t     status;
+     logic [31:0] data;
+@@ -2180,6 +2354,11 @@
+     end
+     set_traffic(MODE_RANDOM);
  
 +    // status crossing
 +    exercise_status_fields();
@@ -261,7 +261,7 @@
      sweep_resets(1'b0, 1'b1, 12);
      sweep_cycles(1'b0, 1'b1, 12);
      set_traffic(MODE_IDLE);
-@@ -2207,6 +2386,14 @@
+@@ -2222,6 +2401,14 @@
      #(0.66);
      both_reset_pulse();
      check_after_core_reset();
@@ -276,7 +276,7 @@
      sweep_resets(1'b1, 1'b1, 6);
      sweep_cycles(1'b1, 1'b1, 6);
      set_traffic(MODE_IDLE);
-@@ -2363,3 +2550,4 @@
+@@ -2378,3 +2565,4 @@
    end
  
  endmodule

@@ -1132,6 +1132,92 @@ module atu_top_tb;
       #(at - $realtime);
   endtask
 
+  // RESETS DURING LONG COMMANDS
+  // Both run at the end of the workload, whose table is nearly full already,
+  // which saves the core and APB reset runs a long fill each.
+
+  // R4: APB reset during a long insert, then a second insert at once
+  task automatic apb_reset_in_long_insert();
+    segment_t    segment;
+    segment_t    second;
+    status_t     status;
+    bit          accepted;
+    bit          seq_first;
+    logic [31:0] data;
+    bit          slverr;
+    bit          ended;
+    int          tries;
+    int          count_before;
+
+    count_before = table_count[table_now];
+    segment = make_segment(34'h10, 35'h8, 36'h99, 1'b1, 1'b0);
+    write_segment(segment);
+    begin_command();
+    table_insert(segment);
+    issue_command(32'(OP_INSERT), accepted, seq_first);
+    if (!accepted)
+      fail("long insert refused");
+    wait_after_command(150.0 + 0.61);
+    apb_reset_pulse();
+    apb_access(1'b1, REG_CMD, 32'(OP_INSERT), 1'b1, data, slverr, ended);
+    if (ended && !slverr)
+      fail("CMD written in the first cycle after APB reset was taken while the core was busy");
+    second = make_segment(34'h18, 35'h1, 36'h0, 1'b0, 1'b0);
+    write_segment(second);
+    tries = 0;
+    forever begin
+      apb_access(1'b1, REG_CMD, 32'(OP_INSERT), 1'b0, data, slverr, ended);
+      if (ended && !slverr)
+        break;
+      tries++;
+      if (tries > 300) begin
+        fail("second insert refused for good after APB reset");
+        break;
+      end
+    end
+    command_time = apb_end_time;
+    table_commit();
+    begin_command();
+    table_insert(second);
+    wait_command_end(!seq_first, status);
+    if (status.result != RESULT_OK || status.count != count_before + 2)
+      fail($sformatf("second insert read done with result %0d count %0d, expected 0 and %0d",
+                     status.result, status.count, count_before + 2));
+    table_commit();
+    probe(34'h18, 12'h0, 1'b0);
+    probe(34'h10, 12'h0, 1'b0);
+    probe(34'h17, 12'h0, 1'b0);
+    drain_probes();
+  endtask
+
+  // Core reset during a long insert: the pending command ends as ABORTED
+  task automatic core_reset_in_long_insert();
+    segment_t segment;
+    status_t  status;
+    bit       accepted;
+    bit       seq;
+
+    segment = make_segment(34'h8, 35'h8, 36'h99, 1'b1, 1'b0);
+    write_segment(segment);
+    begin_command();
+    table_insert(segment);
+    issue_command(32'(OP_INSERT), accepted, seq);
+    if (!accepted)
+      fail("long insert refused");
+    wait_after_command(160.0 + 0.43);
+    fork
+      core_reset_pulse();
+    join_none
+    wait (rst_n === 1'b0);
+    wait_command_end(seq, status);
+    if (status.result != RESULT_ABORTED)
+      fail($sformatf("insert pending through a core reset ended with result %0d", status.result));
+    check_after_core_reset();
+    insert(make_segment(34'h6000, 35'h10, 36'h55, 1'b0, 1'b1), RESULT_OK);
+    probe(34'h6001, 12'h2, 1'b1);
+    drain_probes();
+  endtask
+
   // TESTS
   task automatic test_workload();
     segment_t first;
@@ -1180,6 +1266,12 @@ module atu_top_tb;
       run_update(OP_INSERT, segment, 1'b1, result);
     end
     probe_table();
+
+    // resets during long commands, with room for the two inserts of R4 and one more
+    delete(table_copy[table_now][table_count[table_now]].bound, RESULT_OK);
+    apb_reset_in_long_insert();
+    delete(34'h18, RESULT_OK);
+    core_reset_in_long_insert();
 
     set_traffic(MODE_IDLE);
     drain_ports();
@@ -1545,13 +1637,9 @@ module atu_top_tb;
     check_counters(1'b1);
   endtask
 
-  // Core reset alone: mid-traffic, mid-update, then across a command transfer
+  // Core reset alone: mid-traffic, then across a command transfer (mid-update is in the workload)
   task automatic test_reset_core();
-    segment_t segment;
     status_t  status;
-    bit       accepted;
-    bit       seq;
-    int       result;
     int       core_reset_reads;
 
     start_run();
@@ -1576,28 +1664,6 @@ module atu_top_tb;
     check_after_core_reset();
     insert(make_segment(34'h5000, 35'h10, 36'h77, 1'b1, 1'b1), RESULT_OK);
     probe(34'h5008, 12'h1, 1'b0);
-    drain_probes();
-
-    // mid-update: the pending command ends as ABORTED
-    fill_table(120, 1'b0);
-    segment = make_segment(34'h10, 35'h8, 36'h99, 1'b1, 1'b0);
-    write_segment(segment);
-    begin_command();
-    table_insert(segment);
-    issue_command(32'(OP_INSERT), accepted, seq);
-    if (!accepted)
-      fail("long insert refused");
-    wait_after_command(160.0 + 0.43);
-    fork
-      core_reset_pulse();
-    join_none
-    wait (rst_n === 1'b0);
-    wait_command_end(seq, status);
-    if (status.result != RESULT_ABORTED)
-      fail($sformatf("insert pending through a core reset ended with result %0d", status.result));
-    check_after_core_reset();
-    insert(make_segment(34'h6000, 35'h10, 36'h55, 1'b0, 1'b1), RESULT_OK);
-    probe(34'h6001, 12'h2, 1'b1);
     drain_probes();
 
     sweep_resets(1'b1, 1'b0, 12);
@@ -2043,20 +2109,13 @@ module atu_top_tb;
   endtask
 
   task automatic test_reset_apb();
-    segment_t    segment;
-    segment_t    second;
     status_t     status;
-    bit          accepted;
-    bit          seq;
-    bit          seq_first;
     logic [31:0] data;
     bit          slverr;
     bit          ended;
     longint      kept [4];
     longint      later [4];
     record_t     record;
-    int          tries;
-    int          count_before;
     int          resets_before;
     int          records_left;
 
@@ -2120,50 +2179,6 @@ module atu_top_tb;
         fail("fault log lost its records in an APB reset");
     end
     set_traffic(MODE_RANDOM);
-
-    // R4: APB reset during a long insert, then a second insert at once
-    fill_table(250, 1'b0);
-    count_before = table_count[table_now];
-    segment = make_segment(34'h10, 35'h8, 36'h99, 1'b1, 1'b0);
-    write_segment(segment);
-    begin_command();
-    table_insert(segment);
-    issue_command(32'(OP_INSERT), accepted, seq_first);
-    if (!accepted)
-      fail("long insert refused");
-    wait_after_command(150.0 + 0.61);
-    apb_reset_pulse();
-    apb_access(1'b1, REG_CMD, 32'(OP_INSERT), 1'b1, data, slverr, ended);
-    if (ended && !slverr)
-      fail("CMD written in the first cycle after APB reset was taken while the core was busy");
-    second = make_segment(34'h18, 35'h1, 36'h0, 1'b0, 1'b0);
-    write_segment(second);
-    tries = 0;
-    forever begin
-      apb_access(1'b1, REG_CMD, 32'(OP_INSERT), 1'b0, data, slverr, ended);
-      if (ended && !slverr)
-        break;
-      tries++;
-      if (tries > 300) begin
-        fail("second insert refused for good after APB reset");
-        break;
-      end
-    end
-    command_time = apb_end_time;
-    table_commit();
-    begin_command();
-    table_insert(second);
-    wait_command_end(!seq_first, status);
-    if (status.result != RESULT_OK || status.count != count_before + 2)
-      fail($sformatf("second insert read done with result %0d count %0d, expected 0 and %0d",
-                     status.result, status.count, count_before + 2));
-    table_commit();
-    probe(34'h18, 12'h0, 1'b0);
-    probe(34'h10, 12'h0, 1'b0);
-    probe(34'h17, 12'h0, 1'b0);
-    drain_probes();
-    delete(34'h18, RESULT_OK);
-    delete(34'h10, RESULT_OK);
 
     sweep_resets(1'b0, 1'b1, 12);
     sweep_cycles(1'b0, 1'b1, 12);
