@@ -8,7 +8,7 @@
    int     open_edges;
    bit     port_open [PORTS];
    int     core_resets;
-@@ -365,8 +366,10 @@
+@@ -366,8 +367,10 @@
          if (!port_open[n])
            fail($sformatf("port %0d not open %0d cycles after rst_n rose", n, OPEN_CYCLES));
        ports_opening = 1'b0;
@@ -19,7 +19,7 @@
      end
    endfunction
  
-@@ -1666,6 +1669,13 @@
+@@ -1667,6 +1670,13 @@
      probe(34'h5008, 12'h1, 1'b0);
      drain_probes();
  
@@ -33,7 +33,7 @@
      sweep_resets(1'b1, 1'b0, 12);
      sweep_cycles(1'b1, 1'b0, 12);
      set_traffic(MODE_IDLE);
-@@ -1774,11 +1784,9 @@
+@@ -1775,11 +1785,9 @@
    endtask
  
    // STATUS LOOP
@@ -47,7 +47,7 @@
    logic [1:0]  loop_taken_seen;
    logic        loop_offer;
    logic [1:0]  loop_presetn;
-@@ -1787,14 +1795,12 @@
+@@ -1788,14 +1796,12 @@
    logic        loop_taken;
    longint      loop_capture_ps;         // last pclk edge that took the bundle
    longint      loop_period_ps;          // from the capture before it
@@ -64,7 +64,7 @@
    end
  
    always @(posedge pclk) begin
-@@ -1806,9 +1812,15 @@
+@@ -1807,9 +1813,15 @@
        loop_now = $realtime;
        loop_period_ps = longint'(loop_now * 1000.0) - loop_capture_ps;
        loop_capture_ps = longint'(loop_now * 1000.0);
@@ -80,7 +80,7 @@
    // TRANSFER CYCLES
    // Edges are counted from the RTL: the request through two clk flops and the
    // accepting edge, start and settling, the acknowledge through two pclk flops,
-@@ -2108,6 +2120,168 @@
+@@ -2109,6 +2121,168 @@
        snapshot_across_reset(core, apb, index);
    endtask
  
@@ -249,7 +249,7 @@
    task automatic test_reset_apb();
      status_t     status;
      logic [31:0] data;
-@@ -2180,6 +2354,11 @@
+@@ -2181,6 +2355,11 @@
      end
      set_traffic(MODE_RANDOM);
  
@@ -261,7 +261,7 @@
      sweep_resets(1'b0, 1'b1, 12);
      sweep_cycles(1'b0, 1'b1, 12);
      set_traffic(MODE_IDLE);
-@@ -2222,6 +2401,14 @@
+@@ -2223,6 +2402,14 @@
      #(0.66);
      both_reset_pulse();
      check_after_core_reset();
@@ -276,7 +276,7 @@
      sweep_resets(1'b1, 1'b1, 6);
      sweep_cycles(1'b1, 1'b1, 6);
      set_traffic(MODE_IDLE);
-@@ -2378,3 +2565,4 @@
+@@ -2379,3 +2566,4 @@
    end
  
  endmodule

@@ -30,10 +30,11 @@
   } response_t;
 
   // Two copies: the table as it stands and the table after the command in flight
-  segment_t table_copy [0:1][1:DEPTH];
-  int       table_count [0:1];
-  int       table_now;
-  bit       update_open;
+  segment_t    table_copy [0:1][1:DEPTH];
+  int          table_count [0:1];
+  int          table_now;
+  bit          update_open;
+  logic [34:0] update_floor;             // pages below it read the same in both copies
 
   function automatic int table_rank(int copy, logic [33:0] page);
     int low;
@@ -97,6 +98,7 @@
     for (int i = 1; i <= DEPTH; i++)
       table_copy[next][i] = table_copy[table_now][i];
     update_open = 1'b1;
+    update_floor = 35'h4_0000_0000;
   endfunction
 
   function automatic void table_insert(segment_t segment);
@@ -108,6 +110,7 @@
       table_copy[next][i + 1] = table_copy[next][i];
     table_copy[next][rank + 1] = segment;
     table_count[next]++;
+    update_floor = {1'b0, segment.bound};
   endfunction
 
   function automatic void table_delete(logic [33:0] bound);
@@ -118,6 +121,7 @@
     for (int i = rank; i < table_count[next]; i++)
       table_copy[next][i] = table_copy[next][i + 1];
     table_count[next]--;
+    update_floor = {1'b0, bound};
   endfunction
 
   function automatic void table_commit();

@@ -325,7 +325,8 @@ module atu_top_tb;
       entry.write = req_write[n];
       entry.command = command_serial;
       entry.old_rsp = table_lookup(table_now, entry.addr, entry.write);
-      entry.new_rsp = update_open ? table_lookup(1 - table_now, entry.addr, entry.write) : entry.old_rsp;
+      entry.new_rsp = update_open && {1'b0, entry.addr[45:12]} >= update_floor
+                    ? table_lookup(1 - table_now, entry.addr, entry.write) : entry.old_rsp;
       if (judge_ports)
         pending[n].push_back(entry);
       count_lookups[n]++;
