@@ -79,7 +79,7 @@ clean-checkout run of release 1.3.
        (busy, count, result with its sequence bit, sticky cleared flag)
        crosses continuously and is not cleared by ``presetn``. A command
        written while the core is busy is refused.
-     - Top bench ``+test=reset_apb`` (``presetn`` during a long insert, then a
+     - Top bench ``+test=workload`` (``presetn`` during a long insert, then a
        second insert at once) and ``+test=reset_core`` (count 0 and
        ``cleared`` set), passing. Crossing model (``make model``) with a
        second command while busy.
@@ -212,7 +212,7 @@ clean-checkout run of release 1.3.
        captured whole (doc/plan.rst, sections Command crossing and Release
        1.1).
      - ``held_settled`` (``eco/c6_check.patch``) fails the 1.0 RTL in
-       ``reset_core`` at 2,784 ns (``make eco-c6-bad``, in CI) and passes
+       ``reset_core`` at 2,123 ns (``make eco-c6-bad``, in CI) and passes
        on 1.1, with all six top runs in sign-off. The crossing model's
        bundle-age check fails the 1.0 offer at 9 ``clk`` edges a ``pclk``
        period and passes 1.1 at 5 (``make eco-model``). Run record
