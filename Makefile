@@ -29,10 +29,10 @@ all: lookup-final lookup-abstract top-final
 # derivative included, the sign-off command on each level, then the project's own checks and the
 # hand-offs. The three builds run side by side, each one stage after another, with its sign-off
 # runs behind it: the partition first, since the top's level check reads its report, then its
-# tops together. The grade's top copies its pins from the 1.0 top, so its build waits for the
-# released one. Each run
-# keeps its own log, and make shows the runs' output a build at a time. The derivative is judged
-# with the release bars (DEEP_SIGNOFF_FLAGS), since release 1.3 ends with this run.
+# tops. The grade's top copies its pins from the 1.0 top, so its build waits for the released
+# one. Each run keeps its own log, and make shows the runs' output a build at a time. The
+# derivative is judged with the release bars (DEEP_SIGNOFF_FLAGS), since release 1.3 ends with
+# this run.
 SIGNOFF_JOBS ?= 4
 DEEP_SIGNOFF_JOBS ?= 6
 DEEP_SIGNOFF_FLAGS ?= --release
@@ -52,18 +52,17 @@ define signoff_level
 		tail -2 $(SIGNOFF_LOGS)/$(1).log; exit $$status
 endef
 
-.PHONY: signoff-released signoff-released-build signoff-fast signoff-deep signoff-top signoff-top-eco
+.PHONY: signoff-released signoff-released-build signoff-fast signoff-deep
+# The top's placement stamp names the partition's view only once it exists when make starts,
+# so the partition's views are built by a make of their own ahead of the top.
 signoff-released-build:
-	$(MAKE) -j 1 lookup-final lookup-abstract top-final eco-final eco-synth
+	$(MAKE) -j 1 lookup-final lookup-abstract
+	$(MAKE) -j 1 top-final eco-final eco-synth
 
+# A top's sign-off run takes up to 9 GB at its peak, so the two released tops take turns.
 signoff-released: signoff-released-build
 	$(call signoff_level,atu_lookup,$(SIGNOFF_JOBS))
-	$(MAKE) -j 2 --output-sync=target signoff-top signoff-top-eco
-
-signoff-top:
 	$(call signoff_level,atu_top,$(SIGNOFF_JOBS))
-
-signoff-top-eco:
 	$(call signoff_level,atu_top_eco,$(SIGNOFF_JOBS))
 
 signoff-fast: signoff-released-build
