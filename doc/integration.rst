@@ -298,7 +298,7 @@ derivative").
      - within 1,100 ``clk`` cycles
    * - Longest insert or delete, to ``STATUS`` read back
      - 1,242 ``clk`` cycles at most
-     - 2,274 ``clk`` cycles at most (2,204 measured)
+     - 2,274 ``clk`` cycles at most (2,224 measured)
    * - ``STATUS.count``
      - bits 24 to 16
      - bits 25 to 16
