@@ -88,6 +88,7 @@ deep-floorplan: deep-all
 # fails against the 1.0 outline, and the clock tree against the 1.0 SRAM count.
 .PHONY: deep-checks-bad
 deep-checks-bad: deep-all
+	@mkdir -p $(DEEP_BUILD)
 	if $(MAKE) lookup-check $(DEEP_TOP_VARS) > $(DEEP_BUILD)/outline_bad.log 2>&1; \
 		then echo "FAIL the derivative's partition passed the 1.0 outline"; exit 1; fi
 	grep -E '^FAIL outline' $(DEEP_LOOKUP_BUILD)/check_floorplan.log
