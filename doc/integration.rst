@@ -310,7 +310,7 @@ derivative").
      - 2.56 um pitch
    * - Power at full rate, TT
      - 161.8 mW
-     - 242.3 mW (each partition 29.0 mW)
+     - 242.2 mW (each partition 29.0 mW)
    * - Static IR drop, top and partition
      - 1.48% and 0.48%
      - 1.47% on VDD (1.45% on VSS) and 0.49%
