@@ -356,9 +356,27 @@ Commit 8452c8d makes the folder first. With the clone fast-forwarded to it,
    PASS IR share VDD: atu_lookup_deep 0.494 %, atu_top_deep 1.470 % (each at most 1.5), both 1.964 % (at most 3.0)
    PASS IR share VSS: atu_lookup_deep 0.474 %, atu_top_deep 1.448 % (each at most 1.5), both 1.922 % (at most 3.0)
 
-The 1.1 top's run (``atu_top_eco``), which the target runs after the 1.0 top,
-started at about 19:55 and was still running when this record was written;
-the 1.1 hand-off and ``make ir-share`` wait for its report.
+The 1.1 top's run, which the target runs after the 1.0 top, ended at 21:08,
+and with it the target, which stopped with the derivative's error as make
+does:
+
+.. code-block:: text
+
+   SIGNOFF PASS atu_top_eco: 32 passed; not applicable: antenna, faults
+   make: *** [Makefile:43: signoff] Error 2
+   rc=2 seconds=10228 start=18:17:37 end=21:08:05
+
+``make handoff ir-share`` then passed in the clone (27 s), the 1.1 hand-off
+with the ``RELEASE`` file and the shares of all three released pairs:
+
+.. code-block:: text
+
+   PASS IR share VDD: atu_lookup 0.476 %, atu_top_eco 1.481 % (each at most 1.5), both 1.957 % (at most 3.0)
+   PASS IR share VDD: atu_lookup_fast 0.559 %, atu_top_fast 1.411 % (each at most 1.5), both 1.971 % (at most 3.0)
+
+All seven levels passed sign-off in the one clone, and every part of the
+target passed. The wall time from the start of the second attempt to the last
+hand-off was 2 h 53 min, most of it DRC of the four tops, three at a time.
 
 So the release did not end with one uninterrupted run of the target, as it
 was to: it stopped twice on the machine's memory and once on the fault above,

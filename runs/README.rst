@@ -288,6 +288,17 @@ runs that decided something are in this folder, named by date and subject.
      - 7 at global route, 0 after
      - 0 (two draws)
      - 3,111
+   * - clean-checkout ``make signoff``, all seven levels
+     - 1c51f18 (rest by hand at 8452c8d)
+     - all
+     - SIGNOFF PASS at all seven, the derivative with ``--release``; own
+       checks, IR shares and hand-offs pass
+     - +89.2 (derivative top)
+     - 0
+     - +18.8 (derivative top)
+     - 0
+     - 0 (default draws)
+     - DEFs as 1.2 and c2c7d62
    * - ``atu_top_deep`` trial, M7 at 1.28 um
      - c2c7d62 with the pitch at 1.28 um
      - top 1.3
