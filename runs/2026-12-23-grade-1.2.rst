@@ -206,7 +206,7 @@ Own checks of the grade (``make fast-checks fast-equiv``), all passing:
    PASS utilization: 51.9%; check_top_floorplan: pass; check_gaps: pass (233 and 181 nets at the fullest cuts)
    PASS model comparison: the model is nowhere more than 5.0 ps optimistic
    PASS SLVT 1.2% of 132673 cells over the unit (eight partitions and the top)
-   eqcheck: EQUIVALENT for both levels against the 1.1 RTL
+   equivalence: EQUIVALENT for both levels against the 1.1 RTL
 
 DRC draws: both levels passed the default draw and ``--seed 2``, ``3`` and
 ``4``, each with its own output folder (the top's draws took 37 to 41 minutes

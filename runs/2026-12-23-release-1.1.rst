@@ -174,7 +174,7 @@ Own checks on the 1.1 top
    SCAN SHIFT PASS: 144 chains                             (ECO netlist)
    PASS manufacturability rules of top final.odb: 0 violations
    check_top_floorplan: pass; check_gaps: pass (north 83, south 74 nets)
-   eqcheck: EQUIVALENT (routed ECO top against the patched RTL, scan_en 0, 8 boxes)
+   equivalence: EQUIVALENT (routed ECO top against the patched RTL, scan_en 0, 8 boxes)
    model compare: the 1.1 Liberty nowhere more than 5.0 ps optimistic; the bad case fails
 
 The gap check on the ECO top reads the routing guides stored in its final
@@ -252,7 +252,7 @@ checks of the 1.1 top in that run:
    SCAN SHIFT PASS: 144 chains
    PASS manufacturability rules of top final.odb: 0 violations
    check_top_floorplan: pass; check_gaps: pass
-   eqcheck Verdict: EQUIVALENT (exit 0)
+   equivalence verdict: EQUIVALENT (exit 0)
    eco-c6: BENCH PASS; eco-c6-bad: held_settled at 2784262 ps
    PASS model comparison: the model is nowhere more than 5.0 ps optimistic
 
