@@ -27,12 +27,14 @@ all: lookup-final lookup-abstract top-final
 # SIGN-OFF
 # Every level from the committed files to GDS, the 1.1 top, the 1.2 GHz grade and the 1,023-segment
 # derivative included, the sign-off command on each level, then the project's own checks and the
-# hand-offs. The three builds run side by side, each one stage after another, with its sign-off
-# runs behind it: the partition first, since the top's level check reads its report, then its
-# tops. The grade's top copies its pins from the 1.0 top, so its build waits for the released
-# one. Each run keeps its own log, and make shows the runs' output a build at a time. The
-# derivative is judged with the release bars (DEEP_SIGNOFF_FLAGS), since release 1.3 ends with
-# this run.
+# hand-offs. The three builds run side by side, each one stage after another. Each level's run
+# waits for its partition's, since the top's level check reads the partition's report. A top's
+# run takes up to 12 GB at its peak (15 GB with its timing sessions), and three side by side ran
+# out of memory on this 48 GB machine, so at most two tops run at once: the released tops take
+# turns, and the derivative's top waits for the grade's (SIGNOFF_TOPS_IN_TURN). The grade's top
+# copies its pins from the 1.0 top, so its build waits for the released one. Each run keeps its
+# own log, and make shows each run's output when it ends. The derivative is judged with the
+# release bars (DEEP_SIGNOFF_FLAGS), since release 1.3 ends with this run.
 SIGNOFF_JOBS ?= 4
 DEEP_SIGNOFF_JOBS ?= 6
 DEEP_SIGNOFF_FLAGS ?= --release
@@ -40,7 +42,7 @@ SIGNOFF_LOGS := $(BUILD)/signoff_logs
 
 signoff: sram-power eco-src
 	@mkdir -p $(SIGNOFF_LOGS)
-	$(MAKE) -j 3 --output-sync=target signoff-released signoff-fast signoff-deep
+	$(MAKE) -j 3 --output-sync=target SIGNOFF_TOPS_IN_TURN=1 signoff-run-atu_top_eco signoff-run-atu_top_deep
 	$(MAKE) own-checks scan scan-final model-compare lookup-check lookup-rules top-check top-rules \
 		eco-checks eco-equiv eco-c6 eco-c6-bad eco-model-compare handoff \
 		fast-checks fast-equiv fast-handoff ir-share ir-share-bad \
@@ -48,32 +50,52 @@ signoff: sram-power eco-src
 
 # One level's sign-off run, with its verdict shown.
 define signoff_level
+	@mkdir -p $(SIGNOFF_LOGS)
 	signoff run signoff/$(1).toml -j $(2) $(3) > $(SIGNOFF_LOGS)/$(1).log 2>&1; status=$$?; \
 		tail -2 $(SIGNOFF_LOGS)/$(1).log; exit $$status
 endef
 
-.PHONY: signoff-released signoff-released-build signoff-fast signoff-deep
+.PHONY: signoff-released signoff-fast signoff-deep
+.PHONY: signoff-released-build signoff-fast-build signoff-deep-build
+.PHONY: $(addprefix signoff-run-,atu_lookup atu_top atu_top_eco atu_lookup_fast atu_top_fast \
+	atu_lookup_deep atu_top_deep)
 # The top's placement stamp names the partition's view only once it exists when make starts,
 # so the partition's views are built by a make of their own ahead of the top.
 signoff-released-build:
 	$(MAKE) -j 1 lookup-final lookup-abstract
 	$(MAKE) -j 1 top-final eco-final eco-synth
 
-# A top's sign-off run takes up to 9 GB at its peak, so the two released tops take turns.
-signoff-released: signoff-released-build
+signoff-fast-build: signoff-released-build
+	$(MAKE) -j 1 fast-all
+
+signoff-deep-build:
+	$(MAKE) -j 1 deep-all
+
+signoff-run-atu_lookup: signoff-released-build
 	$(call signoff_level,atu_lookup,$(SIGNOFF_JOBS))
+
+signoff-run-atu_top: signoff-run-atu_lookup
 	$(call signoff_level,atu_top,$(SIGNOFF_JOBS))
+
+signoff-run-atu_top_eco: signoff-run-atu_top
 	$(call signoff_level,atu_top_eco,$(SIGNOFF_JOBS))
 
-signoff-fast: signoff-released-build
-	$(MAKE) -j 1 fast-all
+signoff-run-atu_lookup_fast: signoff-fast-build
 	$(call signoff_level,atu_lookup_fast,$(SIGNOFF_JOBS))
+
+signoff-run-atu_top_fast: signoff-run-atu_lookup_fast
 	$(call signoff_level,atu_top_fast,$(SIGNOFF_JOBS))
 
-signoff-deep:
-	$(MAKE) -j 1 deep-all
+signoff-run-atu_lookup_deep: signoff-deep-build
 	$(call signoff_level,atu_lookup_deep,$(DEEP_SIGNOFF_JOBS),$(DEEP_SIGNOFF_FLAGS))
+
+signoff-run-atu_top_deep: signoff-run-atu_lookup_deep $(if $(SIGNOFF_TOPS_IN_TURN),signoff-run-atu_top_fast)
 	$(call signoff_level,atu_top_deep,$(DEEP_SIGNOFF_JOBS),$(DEEP_SIGNOFF_FLAGS))
+
+# Each build with its own sign-off runs.
+signoff-released: signoff-run-atu_top_eco
+signoff-fast: signoff-run-atu_top_fast
+signoff-deep: signoff-run-atu_top_deep
 
 # DERIVATIVE 1.3
 # The 1,023-segment unit (flow/deep.mk): both levels to GDS, the sign-off command on each,
