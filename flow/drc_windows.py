@@ -24,6 +24,8 @@ def window_corner(path):
 
 
 def main(folders):
+    if not folders:
+        sys.exit("FAIL no DRC folder named")
     seen = set()
     for folder in folders:
         paths = glob.glob(os.path.join(folder, "drc", "window*.gds"))
