@@ -251,8 +251,10 @@ keep-out before the M6 to M8 via layers were added to its list).
    * - ``atu_top_deep``
      - ``--seed 3``, ``--seed 4``
      - started on the final layout at the lowest priority, and stopped at 164 of
-463 windows when the disk filled during the first clean-checkout run; not
-run again
+       463 windows when the disk filled during the first clean-checkout run;
+       both run again later (run record "Release 1.3: the uninterrupted
+       clean-checkout run", section DRC draws): no deck violation in either;
+       1,052 distinct windows over the top's four draws
 
 The partition's draws ran on its layout of commit 7c67f6b, which the later
 commits rebuild unchanged (DEF ``c29d8d8b25329aea``); the top's on the layout of
@@ -386,10 +388,13 @@ and its parts were finished by hand in one clone across commits 1c51f18 and
 CI (``.ci/run``) on a fresh clone of commit 8452c8d, with the faster bench,
 passed in 15 min 11 s, while the 1.1 top's sign-off run ran beside it.
 
+The uninterrupted run that the release asks for came later, at commit
+b68a466, after one more stop on memory at commit afda11b: run record
+"Release 1.3: the uninterrupted clean-checkout run".
+
 Not checked
 -----------
 
-- ``--seed 3`` and ``--seed 4`` of the derivative's top (above).
 - The M7 pitch of 1.28 um was not measured, and M8 straps over the pin rows
   were not drawn.
 - The scan-out wires keep no repeater; their margin is what the layout gives.

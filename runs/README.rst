@@ -281,12 +281,13 @@ runs that decided something are in this folder, named by date and subject.
      - c2c7d62
      - top 1.3
      - sign-off: all checks pass but the record (first-pass figures); IR 1.47%;
-       figures recorded at 113ed47; DRC ``--seed 2``
+       figures recorded at 113ed47; DRC ``--seed 2``, ``3``, ``4`` (3 and
+       4 run at b68a466)
      - +89.2
      - 0
      - +18.8
      - 7 at global route, 0 after
-     - 0 (two draws)
+     - 0 (four draws)
      - 3,111
    * - clean-checkout ``make signoff``, all seven levels
      - 1c51f18 (rest by hand at 8452c8d)
@@ -319,6 +320,27 @@ runs that decided something are in this folder, named by date and subject.
      - 0
      -
      -
+   * - clean-checkout ``make signoff``, all seven levels
+     - afda11b
+     - all
+     - stopped: memory ran out with three tops' sign-off runs side by side
+     -
+     -
+     -
+     -
+     -
+     -
+   * - clean-checkout ``make signoff``, all seven levels, uninterrupted
+     - b68a466
+     - all
+     - SIGNOFF PASS at all seven, the derivative with ``--release``; own
+       checks, IR shares and hand-offs pass; 3 h 00 min
+     - +89.2 (derivative top)
+     - 0
+     - +18.8 (derivative top)
+     - 0
+     - 0 (default draws)
+     - DEFs as 1.2 and c2c7d62
 
 Records
 -------
@@ -356,3 +378,7 @@ Records
 - ``2026-12-24-release-1.3.rst``: the top's IR share and hold fixed at their
   causes, the bench time, CI side by side, the DRC draws of the derivative,
   the released levels rebuilt, and the clean-checkout run of release 1.3
+- ``2026-12-24-release-1.3-clean-run.rst``: the attempt at afda11b stopped on
+  memory, the scheduling fix, the uninterrupted clean-checkout run of
+  b68a466 over all seven levels, and the top's DRC draws ``--seed 3`` and
+  ``4``
