@@ -32,7 +32,8 @@ At that moment the grade's top's run held 11.8 GB and the derivative top's
 run thus peaks at 12 GB or more, not the 9 GB that the Makefile assumed, and
 three cannot run side by side on this machine. The run was stopped. Its log
 was overwritten by the next attempt, which used the same folder; the lines
-above come from the kernel's log and the memory record.
+above come from the kernel's log and from the log's tail read at the stop,
+the sizes from the process list read then.
 
 Commit b68a466 makes each level's sign-off run a target of its own, behind its
 partition's run (the top's level check reads the partition's report), keeps
