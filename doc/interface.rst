@@ -60,7 +60,8 @@ while a reset pin is low.
      - Holds ``apb_pready`` low from the third ``pclk`` edge after the pin
        falls, then resets the register file one edge later. The table, a
        running update, the counters, the fault log and the core-owned status
-       are kept. After the reset ends, commands are refused with
+       are kept. A command written before the reset is carried through it
+       (section Commands). After the reset ends, commands are refused with
        ``apb_pslverr`` until fresh core status has crossed.
 
 After ``rst_n`` rises, the core clears all 511 positions (511 clear slots at
@@ -372,7 +373,7 @@ first access after either reset.
 
 The register file resets on ``presetn`` alone. The new-segment fields and
 ``CTRL`` reset to 0. ``FLT_*`` and ``CNT_*`` read 0 after an APB reset
-until the next pop or snapshot.
+until the next pop or snapshot ends, a carried one included.
 
 Commands
 --------
@@ -411,6 +412,15 @@ reported it, so a stale result can never match a new command.
 A core reset ends a pending command as ``ABORTED``. ``STATUS.result`` then
 reads ``ABORTED`` until the next command is accepted, while ``STATUS.seq``
 keeps the bit that the core last reported.
+
+An APB reset does not end a pending command. The command is carried through
+the reset and ends as usual once the reset is over: the core runs it, and a
+pop or snapshot then loads ``FLT_*`` or ``CNT_*``. ``STATUS.busy`` reads 1
+and ``STATUS.ready`` 0 until it has ended, so software that resets the APB
+side waits for ``STATUS.ready`` at 1 and then reads ``STATUS``, ``FLT_*`` or
+``CNT_*`` as after any command. A core reset during the APB reset ends the
+carried command, and ``STATUS.cleared`` then shows that the table and the log
+were cleared.
 
 ``STATUS.result`` of the last command:
 

@@ -342,9 +342,16 @@ APB side waits for one fresh status bundle, then gives the next command the
 complement of the sequence bit that the bundle reports. A stale result can
 then never match a new command. Status counts as fresh after two captures,
 because the first capture after a reset may hold a bundle loaded before it.
-The command fields are held in registers that ``presetn`` does not reset. A
-command pending when ``presetn`` falls is dropped by the APB side, and the
-core may or may not run it, so software reads ``STATUS.count`` to tell.
+The command fields are held in registers that ``presetn`` does not reset.
+From release 1.5 the APB reset does not reset the crossing's state either
+while a command is pending: the request stays up until the core takes it, and
+the command ends through the usual acknowledge and status, after the reset.
+The core may have taken the request before the reset, so dropping it would
+leave the APB side unable to tell, and a pop's record would be lost. The end
+of the command is held back while the reset lasts, since the register file
+would miss it, and a core reset seen during the APB reset still returns the
+crossing to idle. This is also how the state leaves its unknown power-up
+value, because both resets are applied at power-up.
 
 The crossing model shows that the scheme needs at least one ``clk`` edge
 between two ``pclk`` edges, which holds in ``func`` (ten ``clk`` cycles to a
