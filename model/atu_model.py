@@ -215,12 +215,12 @@ class Table:
         """Result of an insert and the moves that carry it out, without changing the table."""
         if segment_error(segment):
             return Result.BAD_SEGMENT, []
-        count = self.count
-        if count == self.depth:
-            return Result.FULL, []
         rank, found = self.search(segment.bound)
         if found:
             return Result.DUPLICATE, []
+        count = self.count
+        if count == self.depth:
+            return Result.FULL, []
         position = rank + 1
         moves = [Move(source + 1, source) for source in range(count, position - 1, -1)]
         moves.append(Move(position, NEW))

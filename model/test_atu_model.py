@@ -84,7 +84,8 @@ class RefusalTest(DepthCase):
         self.assertEqual(table.count, self.depth)
         self.assertEqual(len(table.entries), self.depth + 1)
         self.assertEqual(table.insert(Segment(0x10, 1, 0)), Result.FULL)
-        self.assertEqual(table.insert(Segment(0x3000, 1, 0)), Result.FULL)
+        self.assertEqual(table.insert(Segment(0x3000, 1, 0)), Result.DUPLICATE)
+        self.assertEqual(table.insert(Segment(0x3000, 0, 0)), Result.BAD_SEGMENT)
         self.assertEqual(table.insert(Segment(atu.EMPTY_BOUND, 1, 0)), Result.BAD_SEGMENT)
         self.assertEqual(table.entries, self.spaced(self.depth).entries)
 
