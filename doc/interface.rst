@@ -37,7 +37,9 @@ Clocks and resets
 
 Both reset pins are synchronized in their own domain before they act, so every
 port signal changes only on an edge of its own clock. Both clocks must run
-while a reset pin is low.
+while a reset pin is low. At power-up both pins are held low, at least for
+their minimum times, in either order: ``presetn`` alone does not bring the
+command crossing or ``FLT_*`` and ``CNT_*`` to a known state.
 
 .. list-table::
    :header-rows: 1
@@ -51,18 +53,20 @@ while a reset pin is low.
        66 ``clk`` cycles and 4 ``pclk`` periods
      - Closes every ``port<N>_req_ready`` within 8 ``clk`` cycles, answers
        every request accepted before that, then resets the core logic. An
-       update in progress is abandoned and the table is cleared. The APB side
-       sees the core in reset (``STATUS.core_reset``), aborts a pending
-       command with result ``ABORTED`` and refuses new commands until fresh
-       core status has crossed.
+       update in progress is abandoned, and the table, the fault log and the
+       counters are cleared. The APB side sees the core in reset
+       (``STATUS.core_reset``), aborts a pending command with result
+       ``ABORTED``, clears ``FLT_*`` and ``CNT_*`` and refuses new commands
+       until fresh core status has crossed.
    * - ``presetn``
      - 4 ``pclk`` periods
      - Holds ``apb_pready`` low from the third ``pclk`` edge after the pin
        falls, then resets the register file one edge later. The table, a
-       running update, the counters, the fault log and the core-owned status
-       are kept. A command written before the reset is carried through it
-       (section Commands). After the reset ends, commands are refused with
-       ``apb_pslverr`` until fresh core status has crossed.
+       running update, the counters, the fault log, the core-owned status and
+       ``FLT_*`` and ``CNT_*`` are kept. A command whose write ended before
+       the register file's reset is carried through it (section Commands).
+       After the reset ends, commands are refused with ``apb_pslverr`` until
+       fresh core status has crossed.
 
 After ``rst_n`` rises, the core clears all 511 positions (511 clear slots at
 one a cycle), then opens the ports. ``port<N>_req_ready`` rises at most 600
@@ -347,7 +351,7 @@ Registers
      - RO
      - bit 0 ``valid`` (the pop found a record), bit 1 ``write``, bits 3 to 2
        ``code``, bits 6 to 4 ``port``, bits 12 to 8 ``level`` (records left
-       in the log after the pop)
+       in the log after the pop, a record pushed in the same cycle included)
    * - 0x40
      - ``CNT_LOOKUPS``
      - RO
@@ -365,6 +369,8 @@ Registers
      - RO
      - fault records of the snapshot port not written into the log
 
+Bits outside the fields read 0, and writes to them are ignored.
+
 Software finds the table depth in ``ID.depth``: the table holds
 2^(9 + ``depth``) - 1 segments. The field reads 0 in the 511-segment unit and
 1 in the 1,023-segment derivative. A 255-segment build would read 0xF (-1). Release 1.3 of the derivative reads
@@ -372,8 +378,9 @@ Software finds the table depth in ``ID.depth``: the table holds
 first access after either reset.
 
 The register file resets on ``presetn`` alone. The new-segment fields and
-``CTRL`` reset to 0. ``FLT_*`` and ``CNT_*`` read 0 after an APB reset
-until the next pop or snapshot ends, a carried one included.
+``CTRL`` reset to 0. ``FLT_*`` and ``CNT_*`` keep the record of the last pop
+and the counters of the last snapshot through an APB reset, and read 0 after
+a core reset until the next pop or snapshot ends.
 
 Commands
 --------
@@ -411,16 +418,21 @@ reported it, so a stale result can never match a new command.
 
 A core reset ends a pending command as ``ABORTED``. ``STATUS.result`` then
 reads ``ABORTED`` until the next command is accepted, while ``STATUS.seq``
-keeps the bit that the core last reported.
+keeps the bit that the core last reported. With no command pending, a core
+reset sets ``STATUS.result`` to ``OK``, unless it still reads ``ABORTED``.
 
 An APB reset does not end a pending command. The command is carried through
 the reset and ends as usual once the reset is over: the core runs it, and a
-pop or snapshot then loads ``FLT_*`` or ``CNT_*``. ``STATUS.busy`` reads 1
-and ``STATUS.ready`` 0 until it has ended, so software that resets the APB
-side waits for ``STATUS.ready`` at 1 and then reads ``STATUS``, ``FLT_*`` or
-``CNT_*`` as after any command. A core reset during the APB reset ends the
-carried command, and ``STATUS.cleared`` then shows that the table and the log
-were cleared.
+pop or snapshot loads ``FLT_*`` or ``CNT_*``. ``STATUS.ready`` reads 0 until
+it has ended. After an APB reset, software waits for ``STATUS.ready`` at 1.
+If ``STATUS.seq`` then differs from the sequence bit of the last command that
+software saw end, the command written before the reset has run, and ``STATUS``
+or ``FLT_*`` and ``CNT_*`` show its outcome. Otherwise ``FLT_*`` and ``CNT_*``
+still show the outcome that software has already read. A core reset during
+the APB reset ends the carried command without a result: ``STATUS.cleared``
+reads 1 and ``STATUS.seq`` keeps the bit of the command before, while
+``STATUS.result`` does not read ``ABORTED``, since the APB reset clears it.
+Releases 1.0 to 1.4 drop a pending command at an APB reset instead.
 
 ``STATUS.result`` of the last command:
 
@@ -444,11 +456,16 @@ were cleared.
    * - 5
      - ``ABORTED``: a core reset ended the command
 
-A refused insert or delete changes nothing. ``STATUS.count`` is the number of
-segments in the table. ``STATUS.cleared`` is set by a core reset and cleared
-when the next insert or delete ends. ``STATUS.core_reset`` is 1 while the core
-is in reset or clearing the table. ``STATUS.ready`` is 1 when the APB side has
-fresh core status and takes a command.
+An insert is checked in this order: ``BAD_SEGMENT``, ``DUPLICATE``, ``FULL``.
+A pop or a snapshot leaves ``STATUS.result`` as the last insert or delete set
+it, unless it ends ``ABORTED``.
+
+A refused insert or delete leaves the table as it was. ``STATUS.count`` is the
+number of segments in the table. ``STATUS.cleared`` is set by a core reset and
+cleared when the next insert or delete ends, refused or not.
+``STATUS.core_reset`` is 1 while the core is in reset or clearing the table.
+``STATUS.ready`` is 1 when the APB side has fresh core status and takes a
+command.
 
 ``STATUS`` is a copy of a bundle that the core loads in one ``clk`` cycle and
 that crosses to ``pclk`` whole, so the fields of one read always belong
@@ -472,16 +489,24 @@ Fault log and counters
 
 Every faulted response writes a record (port, host address, write, code) into
 a 16-entry log, one record a cycle. When several ports fault in one cycle, the
-winner is chosen round robin, starting after the port that won last. Every
-record that is not written, because it lost or because the log was full,
-counts as dropped for its port. So for each port, records logged plus
-``CNT_DROPPED`` equals ``CNT_FAULTS``. A pop in the same cycle as a push takes
-the oldest record, and the push is written. ``irq_fault`` is 1 while the log
-holds a record and ``CTRL.irq_enable`` is 1, seen through the clock crossing.
+winner is chosen round robin, starting after the port that won last. The
+port that won last changes also when the log is full and the record is
+dropped. After a core reset the round robin starts at port 0. Every record
+that is not written, because it lost or because the log was full, counts as
+dropped for its port. So for each port, records logged plus ``CNT_DROPPED``
+equals ``CNT_FAULTS``. A pop in the same cycle as a push takes the oldest
+record already in the log, and the push is written. ``irq_fault`` is 1 while
+the log holds a record and ``CTRL.irq_enable`` is 1, seen through the clock
+crossing.
 
 The counters are 32 bits and wrap. A snapshot copies the four counters of one
 port in one ``clk`` cycle, so an increment in that cycle is either in all
 later snapshots or in this one, never lost.
+
+The counters leave reset with the core logic. Counting as edge 1 the first
+``clk`` edge that samples ``rst_n`` high, the first stall that ``CNT_STALLS``
+counts is the one at edge 51. Every cycle of the table clear from edge 51 on
+with ``req_valid`` at 1 counts as a stall, and the cycles before it do not.
 
 Scan
 ----

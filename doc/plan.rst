@@ -343,15 +343,25 @@ complement of the sequence bit that the bundle reports. A stale result can
 then never match a new command. Status counts as fresh after two captures,
 because the first capture after a reset may hold a bundle loaded before it.
 The command fields are held in registers that ``presetn`` does not reset.
-From release 1.5 the APB reset does not reset the crossing's state either
-while a command is pending: the request stays up until the core takes it, and
-the command ends through the usual acknowledge and status, after the reset.
-The core may have taken the request before the reset, so dropping it would
-leave the APB side unable to tell, and a pop's record would be lost. The end
-of the command is held back while the reset lasts, since the register file
-would miss it, and a core reset seen during the APB reset still returns the
-crossing to idle. This is also how the state leaves its unknown power-up
-value, because both resets are applied at power-up.
+From release 1.5 the APB reset does not reset the crossing's state and
+request either while a command is pending: the request stays up until the
+core takes it, and the command ends through the usual acknowledge and status,
+after the reset. The core may have taken the request before the reset, so
+dropping it would leave the APB side unable to tell, and a pop's record would
+be lost. The end of the command is held back while the register file is in
+reset. A core reset seen during the APB reset still returns the crossing to
+idle, which is also how the state leaves its unknown power-up value, since
+both resets are applied at power-up. The flags that show ``FLT_*`` and
+``CNT_*`` are cleared by the core reset seen on the APB side, not by the APB
+reset. A pop can end a few edges before the register file's reset, after
+``presetn`` has fallen, and software learns of its end only from the next
+status bundle, so a reset of these flags would lose the record.
+
+The APB reset resets the register file's writable registers, the ``ABORTED``
+flag, ``apb_pready``, ``apb_prdata``, ``apb_pslverr`` and ``irq_fault``, the
+status crossing's ``taken`` and freshness count, and the crossing's state and
+request when no command is pending. It keeps the held command fields and
+sequence bit, ``FLT_*`` and ``CNT_*``, and everything in the ``clk`` domain.
 
 The crossing model shows that the scheme needs at least one ``clk`` edge
 between two ``pclk`` edges, which holds in ``func`` (ten ``clk`` cycles to a
@@ -657,8 +667,8 @@ database with zero violations allowed:
 
 * Clock trunk nets, from the root to the last buffer level before the leaf
   clusters, route on M6 and M7 at the top and on M5 and M6 in partitions.
-* Every cell with five or more signal pins, scan flops included, gets one site
-  of placement padding on each side.
+* Every cell with five or more signal pins, flops included, gets one site of
+  padding on each side.
 * One M7 track in four stays empty over the whole top, held by routing
   blockages on those tracks.
 
@@ -1010,8 +1020,12 @@ than about 2%. Faster cells would take area only where they are upsized.
 
 Faster cells shorten hold paths too. Hold at FF was +15.1 ps in flat timing at
 1.0 GHz, and a block's hold reads 4 to 6 ps worse in flat timing than alone.
-The flow's hold margin of 10 ps at both levels stays, and flat timing of the
-grade is checked at FF in both modes.
+The grade keeps the hold margins of the 1.0 flow. The partition repairs hold
+to 15 ps in its clock tree, routing and ECO stages. The top repairs it to
+10 ps in its clock tree and routing stages and to 20 ps in its ECO stage. In
+the 1,023-segment derivative the top's ECO stage also asks 14 ps more of every
+hold path into a partition. Flat timing of the grade is checked at FF in both
+modes.
 
 Power grid
 ~~~~~~~~~~
