@@ -17,13 +17,8 @@ eco-src: $(ECO_SRC)/applied
 $(ECO_SRC)/inputs.sum: $(shell find rtl tb model -type f | sort) $(ECO_PATCHES) FORCE
 	$(call update_sum,)
 
-$(ECO_SRC)/applied: $(ECO_SRC)/inputs.sum
-	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model
-	cp -r rtl tb model $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do \
-		patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
-	done
-	cp $< $@
+$(ECO_SRC)/applied: $(ECO_SRC)/inputs.sum flow/copy_patched.sh
+	flow/copy_patched.sh $< . $(ECO_SRC) $(ECO_PATCHES)
 
 $(ECO_RTL): $(ECO_SRC)/applied ;
 

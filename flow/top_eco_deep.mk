@@ -19,13 +19,8 @@ deep-eco-src: $(DEEP_ECO_SRC)/applied
 $(DEEP_ECO_SRC)/inputs.sum: $(ECO_SRC)/applied $(DEEP_ECO_PATCHES) FORCE
 	$(call update_sum,)
 
-$(DEEP_ECO_SRC)/applied: $(DEEP_ECO_SRC)/inputs.sum
-	rm -rf $(DEEP_ECO_SRC)/rtl $(DEEP_ECO_SRC)/tb $(DEEP_ECO_SRC)/model
-	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(DEEP_ECO_SRC)/
-	for patch in $(DEEP_ECO_PATCHES); do \
-		patch -p1 --no-backup-if-mismatch -d $(DEEP_ECO_SRC) < $$patch || exit 1; \
-	done
-	cp $< $@
+$(DEEP_ECO_SRC)/applied: $(DEEP_ECO_SRC)/inputs.sum flow/copy_patched.sh
+	flow/copy_patched.sh $< $(ECO_SRC) $(DEEP_ECO_SRC) $(DEEP_ECO_PATCHES)
 
 $(DEEP_ECO_RTL): $(DEEP_ECO_SRC)/applied ;
 
@@ -59,7 +54,7 @@ deep-eco-layout: deep-eco-synth
 	$(MAKE) $(DEEP_ECO_TOP)/eco.odb
 
 $(DEEP_ECO_TOP)/eco.sum: $(DEEP_TOP_BUILD)/final.odb $(DEEP_TOP_BUILD)/final.spef $(DEEP_ECO_SYNTH)/netlist.v \
-		flow/top/eco_deep.tcl flow/eco_cone.py flow/supply_vias.tcl $(DEEP_ECO_SDC) $(DEEP_ECO_SESSION) FORCE
+		flow/top/eco_deep.tcl flow/top/eco_procs.tcl flow/eco_cone.py flow/supply_vias.tcl $(DEEP_ECO_SDC) $(DEEP_ECO_SESSION) FORCE
 	$(call update_sum,$(strip $(DEEP_ENV)))
 
 # The checks reach these stamps from makes that carry the derivative's STAGE_NOTE, which must
