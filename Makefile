@@ -44,7 +44,7 @@ SIGNOFF_LOGS := $(BUILD)/signoff_logs
 signoff: sram-power eco-src
 	@mkdir -p $(SIGNOFF_LOGS)
 	$(MAKE) -j 3 --output-sync=target SIGNOFF_TOPS_IN_TURN=1 signoff-run-atu_top_eco signoff-run-atu_top_deep_eco
-	$(MAKE) own-checks scan scan-final model-compare lookup-check lookup-rules top-check top-rules \
+	$(MAKE) own-checks scan scan-final model-compare lookup-check lookup-rules lookup-rules-bad top-check top-rules top-rules-bad \
 		eco-checks eco-equiv eco-c6 eco-c6-bad eco-model-compare handoff \
 		fast-checks fast-equiv fast-handoff ir-share ir-share-bad \
 		deep-checks deep-checks-bad deep-ir-share deep-handoff \

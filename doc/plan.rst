@@ -672,6 +672,24 @@ database with zero violations allowed:
 * One M7 track in four stays empty over the whole top, held by routing
   blockages on those tracks.
 
+The check follows the clock network from each input port through repeaters and
+clock gates. A net whose loads are all repeaters is a trunk net. At the top the
+nets into the partition clock pins (``u_lookup*/clk``) are trunk nets as well,
+because the partition's own buffer levels lie below those pins. Every wire,
+patch and via of a trunk net must lie on the trunk layers, except for the way
+into a pin of the same net. That is metal below the trunk layers within 0.5 um
+of the pin's shape, on the pin's layer or above it. A cell pin on M1 is reached
+through the layers in between, and a partition clock pin on M5 only through its
+M5 landing. The router places the M6 via about 0.16 um outside the partition
+edge, so the window is wider than the pin's own footprint. Any other metal of
+such a net below M6, an M4 piece for example, is a violation.
+
+Padding is judged on every flop and on every other cell with five or more
+signal pins. A flop is any cell that the library marks sequential, so the
+synchronizer flops with three signal pins and the clock gates are judged too.
+No other cell may lie closer than one site on either side in the row, and a
+row end counts as a neighbour. Fillers count as free space.
+
 Size
 ----
 

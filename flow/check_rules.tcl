@@ -3,9 +3,11 @@ set database $::env(RULES_DATABASE)
 switch -- $level {
     partition {
         set trunk_layers {M5 M6}
+        set partition_master ""
     }
     top {
         set trunk_layers {M6 M7}
+        set partition_master atu_lookup
     }
     default {
         error "RULES_LEVEL must be partition or top, not $level"
@@ -17,12 +19,12 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 set violations 0
-set shown 0
 
+# Up to 40 lines a rule, so that one crowded rule does not hide the others.
 proc violation {rule text} {
     incr ::violations
     dict incr ::counts $rule
-    if {[incr ::shown] <= 40} {
+    if {[dict get $::counts $rule] <= 40} {
         puts "VIOLATION $rule: $text"
     }
 }
@@ -56,6 +58,8 @@ proc output_iterm {inst} {
 # LEFs mark their clock as a signal, so a macro pin named clk counts too. A net of the network
 # whose loads are all repeaters belongs to a trunk; a net with a clock pin among its loads
 # feeds a leaf cluster.
+# At the top, a net into a partition clock pin is trunk too, whatever else it drives, because
+# the partition's own buffer levels lie below that pin. The partition's check starts at its port.
 proc clock_sink {iterm} {
     set master [[$iterm getInst] getMaster]
     set mterm [$iterm getMTerm]
@@ -64,8 +68,14 @@ proc clock_sink {iterm} {
     }
     return [expr {[$mterm getSigType] eq "CLOCK" && ![is_repeater $master]}]
 }
+proc partition_clock_pin {iterm} {
+    set master [[$iterm getInst] getMaster]
+    return [expr {[$master isBlock] && [$master getName] eq $::partition_master
+        && [[$iterm getMTerm] getName] eq "clk"}]
+}
 set network {}
 set trunks {}
+set partition_nets 0
 foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
         continue
@@ -81,6 +91,7 @@ foreach bterm [$block getBTerms] {
         }
         set loads 0
         set net_sinks 0
+        set net_partitions 0
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal] && [[$iterm getMTerm] getIoType] ne "INPUT"} {
                 continue
@@ -90,6 +101,9 @@ foreach bterm [$block getBTerms] {
             set master [$inst getMaster]
             if {[clock_sink $iterm]} {
                 incr net_sinks
+                if {[partition_clock_pin $iterm]} {
+                    incr net_partitions
+                }
                 if {[is_clock_gate $master] && [[$iterm getMTerm] getName] eq "CLK"} {
                     set output [output_iterm $inst]
                     if {$output ne "NULL" && [$output getNet] ne "NULL"} {
@@ -103,27 +117,34 @@ foreach bterm [$block getBTerms] {
                 }
             }
         }
-        dict set reached $net [list $loads $net_sinks]
+        dict set reached $net [list $loads $net_sinks $net_partitions]
         incr sinks $net_sinks
     }
     if {$sinks == 0} {
         continue
     }
     dict for {net tally} $reached {
-        lassign $tally loads net_sinks
+        lassign $tally loads net_sinks net_partitions
         lappend network $net
-        if {$loads > 0 && $net_sinks == 0} {
+        if {$loads > 0 && ($net_sinks == 0 || $net_partitions > 0)} {
             lappend trunks $net
+        }
+        if {$net_partitions > 0} {
+            incr partition_nets
         }
     }
     puts "clock root [$bterm getName]: [dict size $reached] nets, $sinks clock pins"
 }
 
 # RULE 1: CLOCK TRUNK LAYERS
-# Wire of a trunk net lies on the two trunk layers. Below them only the way into a pin is
-# allowed: a piece of wire within half a micron of a pin of the same net. Vias are not
-# judged, since every trunk net climbs from cell pins on M1.
+# Every wire, patch and via of a trunk net lies on the trunk layers, except for the way into
+# a pin of the same net: metal below the trunk layers that lies within half a micron of the
+# pin's shape, on the pin's layer or above it. A cell pin on M1 is so reached through M2 to
+# the layer under the trunk, and a partition clock pin on M5 at the top through its M5 landing
+# alone. The router lands its M6 via just outside the partition edge, where the pin is 84 nm
+# deep, so the window is not narrowed to the pin's own footprint.
 set access [expr {0.5 * $dbu}]
+set lowest_trunk [tcl::mathfunc::min {*}[lmap name $trunk_layers {[$tech findLayer $name] getRoutingLevel}]]
 proc pin_boxes {net} {
     set boxes {}
     foreach iterm [$net getITerms] {
@@ -131,35 +152,45 @@ proc pin_boxes {net} {
         set transform [$inst getTransform]
         foreach mpin [[$iterm getMTerm] getMPins] {
             foreach box [$mpin getGeometry] {
+                set layer [$box getTechLayer]
+                if {$layer eq "NULL" || [$layer getRoutingLevel] == 0} {
+                    continue
+                }
                 set rect [odb::Rect]
                 $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
                 $transform apply $rect
-                lappend boxes [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+                lappend boxes [list [$layer getRoutingLevel] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
             }
         }
     }
     foreach bterm [$net getBTerms] {
         foreach bpin [$bterm getBPins] {
             foreach box [$bpin getBoxes] {
-                lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                set layer [$box getTechLayer]
+                if {$layer eq "NULL" || [$layer getRoutingLevel] == 0} {
+                    continue
+                }
+                lappend boxes [list [$layer getRoutingLevel] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
             }
         }
     }
     return $boxes
 }
-proc near_pin {boxes x1 y1 x2 y2} {
+proc pin_access {boxes level x1 y1 x2 y2} {
     foreach box $boxes {
-        lassign $box bx1 by1 bx2 by2
-        if {[expr {min($x1, $x2)}] >= $bx1 - $::access && [expr {max($x1, $x2)}] <= $bx2 + $::access
-                && [expr {min($y1, $y2)}] >= $by1 - $::access && [expr {max($y1, $y2)}] <= $by2 + $::access} {
+        lassign $box pin_level bx1 by1 bx2 by2
+        if {$pin_level <= $level
+                && min($x1, $x2) >= $bx1 - $::access && max($x1, $x2) <= $bx2 + $::access
+                && min($y1, $y2) >= $by1 - $::access && max($y1, $y2) <= $by2 + $::access} {
             return 1
         }
     }
     return 0
 }
 
-# Calls body with layer, x1, y1, x2, y2 set for every wire segment of a net.
-proc foreach_segment {net body} {
+# Calls body with kind, layer, x1, y1, x2, y2 set for every wire segment, patch and via layer
+# of a net. A via is given once for each of its two metal layers, as a point.
+proc foreach_shape {net body} {
     set wire [$net getWire]
     if {$wire eq "NULL"} {
         return
@@ -172,19 +203,33 @@ proc foreach_segment {net body} {
         if {$opcode == $odb::dbWireDecoder_END_DECODE} {
             break
         }
-        if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
-                $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
-            set previous {}
-            continue
-        }
+        set shapes {}
         if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
             set point [lrange [$decoder getPoint] 0 1]
             if {[llength $previous] && $point ne $previous} {
-                uplevel 1 [list set layer [[$decoder getLayer] getName]]
-                uplevel 1 [list lassign [concat $previous $point] x1 y1 x2 y2]
-                uplevel 1 $body
+                lappend shapes [list wire [$decoder getLayer] {*}$previous {*}$point]
             }
             set previous $point
+        } elseif {$opcode == $odb::dbWireDecoder_RECT && [llength $previous]} {
+            lassign $previous x y
+            lassign [$decoder getRect] dx1 dy1 dx2 dy2
+            lappend shapes [list patch [$decoder getLayer] [expr {$x + $dx1}] [expr {$y + $dy1}] \
+                [expr {$x + $dx2}] [expr {$y + $dy2}]]
+        } elseif {$opcode in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA] && [llength $previous]} {
+            set via [expr {$opcode == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+            foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
+                lappend shapes [list via $layer {*}$previous {*}$previous]
+            }
+        } elseif {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+                $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+            set previous {}
+        }
+        foreach shape $shapes {
+            lassign $shape kind layer x1 y1 x2 y2
+            uplevel 1 [list set kind $kind]
+            uplevel 1 [list set layer $layer]
+            uplevel 1 [list lassign [list $x1 $y1 $x2 $y2] x1 y1 x2 y2]
+            uplevel 1 $body
         }
     }
 }
@@ -195,20 +240,35 @@ foreach net $trunks {
         continue
     }
     set boxes [pin_boxes $net]
-    foreach_segment $net {
-        if {$layer ni $trunk_layers && ![near_pin $boxes $x1 $y1 $x2 $y2]} {
-            violation trunk_layers "[$net getName] on $layer from ([um $x1], [um $y1]) to ([um $x2], [um $y2])"
+    foreach_shape $net {
+        set layer_name [$layer getName]
+        set layer_level [$layer getRoutingLevel]
+        if {$layer_name in $trunk_layers} {
+            continue
+        }
+        if {$layer_level < $lowest_trunk && [pin_access $boxes $layer_level $x1 $y1 $x2 $y2]} {
+            continue
+        }
+        if {$kind eq "via"} {
+            violation trunk_layers "[$net getName]: via on $layer_name at ([um $x1], [um $y1])"
+        } else {
+            violation trunk_layers "[$net getName]: $kind on $layer_name from ([um $x1], [um $y1]) to ([um $x2], [um $y2])"
         }
     }
 }
 if {![llength $trunks]} {
     violation trunk_layers "no clock trunk net found, so the rule cannot be judged"
 }
-puts "clock trunk nets: [llength $trunks] of [llength $network] clock nets, allowed on $trunk_layers"
+if {$level eq "top" && $partition_nets == 0} {
+    violation trunk_layers "no net into a partition clock pin found, so the rule cannot be judged"
+}
+puts "clock trunk nets: [llength $trunks] of [llength $network] clock nets, $partition_nets into partition clock pins, allowed on $trunk_layers"
 
 # RULE 2: PADDING
-# A cell with five or more signal pins has one free site on each side within its row.
-# Fillers count as free space; taps, other cells, row ends and macros do not.
+# Every flop, and every other cell with five or more signal pins, has one free site on each
+# side within its row. A flop is any cell that the library marks sequential or that has a clock
+# pin and is no repeater, so the synchronizer flops with three signal pins and the clock gates
+# are judged too. Fillers count as free space; taps, other cells, row ends and macros do not.
 set rows {}
 set site_width 0
 foreach row [$block getRows] {
@@ -218,6 +278,7 @@ foreach row [$block getRows] {
 }
 set occupied {}
 set padded {}
+set flops 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [is_filler $master] || ![$inst isPlaced]} {
@@ -226,14 +287,24 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
     set signal_pins 0
+    set flop [$master isSequential]
     foreach mterm [$master getMTerms] {
         if {[$mterm getSigType] ni {POWER GROUND}} {
             incr signal_pins
         }
+        if {[$mterm getSigType] eq "CLOCK" && ![is_repeater $master]} {
+            set flop 1
+        }
     }
-    if {$signal_pins >= 5} {
+    if {$flop} {
+        incr flops
+    }
+    if {$signal_pins >= 5 || $flop} {
         lappend padded $inst
     }
+}
+if {$flops == 0} {
+    violation padding "no flop found, so the rule cannot be judged"
 }
 dict for {y spans} $occupied {
     dict set occupied $y [lsort -integer -index 0 $spans]
@@ -268,7 +339,7 @@ foreach inst $padded {
         violation padding "[$inst getName] ([[$inst getMaster] getName]) at ([um $x1], [um $y]) touches [join $crowded {, }]"
     }
 }
-puts "padded cells: [llength $padded]"
+puts "padded cells: [llength $padded], $flops of them flops"
 
 # RULE 3: RESERVED M7 TRACKS
 # At the top, every fourth M7 track from the first of its grid stays empty over the whole

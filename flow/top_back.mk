@@ -17,7 +17,7 @@ define top_back_stage
 		|| { tail -30 $(TOP_BUILD)/$(2).log; exit 1; }
 endef
 
-.PHONY: top-cts top-route top-eco top-final top-rules
+.PHONY: top-cts top-route top-eco top-final top-rules top-rules-bad
 
 # CLOCK TREE
 top-cts: $(TOP_BUILD)/cts.odb
@@ -84,3 +84,17 @@ $(TOP_BUILD)/rules.log: $(TOP_BUILD)/final.odb flow/check_rules.tcl
 	RULES_LEVEL=top RULES_DATABASE=$(TOP_BUILD)/final.odb $(PNR) flow/check_rules.tcl > $@.new 2>&1; \
 		status=$$?; grep -E '^(VIOLATION|rule|PASS|FAIL)' $@.new; \
 		if [ $$status -eq 0 ]; then mv $@.new $@; else exit 1; fi
+
+# The check must refuse a copy of the final top with an M4 wire on a partition clock net and a
+# cell against a synchronizer flop, and count a violation of each of the two rules.
+top-rules-bad: private THREADS = 4
+top-rules-bad: $(TOP_BUILD)/final.odb flow/check_rules.tcl tests/cases/rules_bad_top.tcl
+	RULES_SOURCE=$(TOP_BUILD)/final.odb RULES_DATABASE=$(TOP_BUILD)/rules_bad.odb \
+		$(PNR) tests/cases/rules_bad_top.tcl > $(TOP_BUILD)/rules_bad_make.log 2>&1 \
+		|| { tail -5 $(TOP_BUILD)/rules_bad_make.log; exit 1; }
+	if RULES_LEVEL=top RULES_DATABASE=$(TOP_BUILD)/rules_bad.odb $(PNR) flow/check_rules.tcl \
+		> $(TOP_BUILD)/rules_bad.log 2>&1; then echo "FAIL rules check passed a bad database"; exit 1; fi
+	rm -f $(TOP_BUILD)/rules_bad.odb
+	grep -E '^(VIOLATION|rule|FAIL)' $(TOP_BUILD)/rules_bad.log
+	grep -q '^rule trunk_layers: [1-9]' $(TOP_BUILD)/rules_bad.log
+	grep -q '^rule padding: [1-9]' $(TOP_BUILD)/rules_bad.log
