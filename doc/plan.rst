@@ -686,9 +686,10 @@ such a net below M6, an M4 piece for example, is a violation.
 
 Padding is judged on every flop and on every other cell with five or more
 signal pins. A flop is any cell that the library marks sequential, so the
-synchronizer flops with three signal pins and the clock gates are judged too.
-No other cell may lie closer than one site on either side in the row, and a
-row end counts as a neighbour. Fillers count as free space.
+synchronizer flops with three signal pins are judged too. A clock gate is a
+latch and a gate with four signal pins, not a flop, and is judged by its pin
+count alone. No other cell may lie closer than one site on either side in the
+row, and a row end counts as a neighbour. Fillers count as free space.
 
 Size
 ----

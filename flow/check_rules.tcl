@@ -267,8 +267,10 @@ puts "clock trunk nets: [llength $trunks] of [llength $network] clock nets, $par
 # RULE 2: PADDING
 # Every flop, and every other cell with five or more signal pins, has one free site on each
 # side within its row. A flop is any cell that the library marks sequential or that has a clock
-# pin and is no repeater, so the synchronizer flops with three signal pins and the clock gates
-# are judged too. Fillers count as free space; taps, other cells, row ends and macros do not.
+# pin and is no repeater, so the synchronizer flops with three signal pins are judged too. A
+# clock gate (a latch and a gate, with a GCLK output and four signal pins) is no flop, and is
+# judged by its pin count alone. Fillers count as free space; taps, other cells, row ends and
+# macros do not.
 set rows {}
 set site_width 0
 foreach row [$block getRows] {
@@ -295,6 +297,9 @@ foreach inst [$block getInsts] {
         if {[$mterm getSigType] eq "CLOCK" && ![is_repeater $master]} {
             set flop 1
         }
+    }
+    if {[$master findMTerm GCLK] ne "NULL"} {
+        set flop 0
     }
     if {$flop} {
         incr flops
