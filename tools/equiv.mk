@@ -150,17 +150,18 @@ $(EQUIV_DEEP_ECO_DIR)/verdict.txt: $(EQUIV_DEEP_ECO_DIR)/inputs.sum
 # 1.1 top and the grade's against build/carry/src, the derivative's at depth 1,023 against
 # build/carry_deep/src. The bad case proves the 1.1 top of release 1.1 against the same copy,
 # which must fail at the command crossing.
-# Arguments: folder, database, patched copy, RTL variable, defines
+# Arguments: folder, database, patched copy, RTL variable, defines variable. The variables are
+# read when the recipe runs, since the derivative's settings are defined after this file.
 define equiv_carry
 $(1)/inputs.sum: $(2) $(3)/applied flow/equiv_netlist.tcl $(EQUIV_SOURCES) FORCE
-	$$(call update_sum,budget=$(EQUIV_BUDGET) $(5))
+	$$(call update_sum,budget=$(EQUIV_BUDGET) $$($(5)))
 
 $(1)/verdict.txt: $(1)/inputs.sum
 	@rm -f $$@
 	@mkdir -p $$(@D)/in
 	EQUIV_DATABASE=$(2) EQUIV_NETLIST=$$(@D)/in/netlist.v \
 		$$(PNR) flow/equiv_netlist.tcl > $$(@D)/netlist.log 2>&1 || { tail -20 $$(@D)/netlist.log; exit 1; }
-	$$(EQUIV_REFERENCE) --top atu_top $(if $(5),-D $(5)) $$(addprefix --lib ,$$(EQUIV_LIBERTY)) --blackbox atu_lookup \
+	$$(EQUIV_REFERENCE) --top atu_top $$(if $$($(5)),-D $$($(5))) $$(addprefix --lib ,$$(EQUIV_LIBERTY)) --blackbox atu_lookup \
 		--remove-port scan_out --findings $$(@D)/in/reference.findings -o $$(@D)/in/reference.v $$($(4)) \
 		> $$(@D)/reference.log 2>&1 || { tail -20 $$(@D)/reference.log; exit 1; }
 	$$(call equiv_prove,$$(@D),atu_top,clk pclk,scan_en 0,$$(EQUIV_LIBERTY))
@@ -168,7 +169,7 @@ endef
 
 $(eval $(call equiv_carry,$(EQUIV_BUILD)/atu_top_carry,$(BUILD)/top_carry/final.odb,$(BUILD)/carry/src,CARRY_RTL,))
 $(eval $(call equiv_carry,$(EQUIV_BUILD)/atu_top_fast_carry,$(BUILD)/top_fast_carry/final.odb,$(BUILD)/carry/src,CARRY_RTL,))
-$(eval $(call equiv_carry,$(EQUIV_BUILD)/atu_top_deep_carry,$(BUILD)/top_deep_carry/final.odb,$(BUILD)/carry_deep/src,DEEP_CARRY_RTL,$(DEEP_DEFINES)))
+$(eval $(call equiv_carry,$(EQUIV_BUILD)/atu_top_deep_carry,$(BUILD)/top_deep_carry/final.odb,$(BUILD)/carry_deep/src,DEEP_CARRY_RTL,DEEP_DEFINES))
 $(eval $(call equiv_carry,$(EQUIV_BUILD)/atu_top_carry_bad,$(BUILD)/eco/top/final.odb,$(BUILD)/carry/src,CARRY_RTL,))
 
 .PHONY: carry-equiv fast-carry-equiv deep-carry-equiv carry-equiv-bad
