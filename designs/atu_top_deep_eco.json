@@ -1,35 +1,35 @@
 {
   "top": "atu_top",
   "files": [
-    "build/eco_deep/src/rtl/lookup_pkg.sv",
-    "build/eco_deep/src/rtl/atu_lookup.sv",
-    "build/eco_deep/src/rtl/clock_gate.sv",
-    "build/eco_deep/src/rtl/cla_add.sv",
-    "build/eco_deep/src/rtl/cla_compare.sv",
-    "build/eco_deep/src/rtl/lookup_access.sv",
-    "build/eco_deep/src/rtl/lookup_events.sv",
-    "build/eco_deep/src/rtl/lookup_flop_level.sv",
-    "build/eco_deep/src/rtl/lookup_ingress.sv",
-    "build/eco_deep/src/rtl/lookup_move_buffer.sv",
-    "build/eco_deep/src/rtl/lookup_record_stage.sv",
-    "build/eco_deep/src/rtl/lookup_sram_level.sv",
-    "build/eco_deep/src/rtl/lookup_translate.sv",
-    "build/eco_deep/src/rtl/sram_128x64.sv",
-    "build/eco_deep/src/rtl/sram_256x128.sv",
-    "build/eco_deep/src/rtl/sram_256x34.sv",
-    "build/eco_deep/src/rtl/sram_512x34.sv",
-    "build/eco_deep/src/rtl/sram_32x46.sv",
-    "build/eco_deep/src/rtl/sram_64x42.sv",
-    "build/eco_deep/src/rtl/apb_regfile.sv",
-    "build/eco_deep/src/rtl/atu_top.sv",
-    "build/eco_deep/src/rtl/cmd_crossing.sv",
-    "build/eco_deep/src/rtl/core_reset_seq.sv",
-    "build/eco_deep/src/rtl/fault_log.sv",
-    "build/eco_deep/src/rtl/port_counters.sv",
-    "build/eco_deep/src/rtl/status_crossing.sv",
-    "build/eco_deep/src/rtl/sync_bit.sv",
-    "build/eco_deep/src/rtl/update_broadcast.sv",
-    "build/eco_deep/src/rtl/update_engine.sv"
+    "build/carry_deep/src/rtl/lookup_pkg.sv",
+    "build/carry_deep/src/rtl/atu_lookup.sv",
+    "build/carry_deep/src/rtl/clock_gate.sv",
+    "build/carry_deep/src/rtl/cla_add.sv",
+    "build/carry_deep/src/rtl/cla_compare.sv",
+    "build/carry_deep/src/rtl/lookup_access.sv",
+    "build/carry_deep/src/rtl/lookup_events.sv",
+    "build/carry_deep/src/rtl/lookup_flop_level.sv",
+    "build/carry_deep/src/rtl/lookup_ingress.sv",
+    "build/carry_deep/src/rtl/lookup_move_buffer.sv",
+    "build/carry_deep/src/rtl/lookup_record_stage.sv",
+    "build/carry_deep/src/rtl/lookup_sram_level.sv",
+    "build/carry_deep/src/rtl/lookup_translate.sv",
+    "build/carry_deep/src/rtl/sram_128x64.sv",
+    "build/carry_deep/src/rtl/sram_256x128.sv",
+    "build/carry_deep/src/rtl/sram_256x34.sv",
+    "build/carry_deep/src/rtl/sram_512x34.sv",
+    "build/carry_deep/src/rtl/sram_32x46.sv",
+    "build/carry_deep/src/rtl/sram_64x42.sv",
+    "build/carry_deep/src/rtl/apb_regfile.sv",
+    "build/carry_deep/src/rtl/atu_top.sv",
+    "build/carry_deep/src/rtl/cmd_crossing.sv",
+    "build/carry_deep/src/rtl/core_reset_seq.sv",
+    "build/carry_deep/src/rtl/fault_log.sv",
+    "build/carry_deep/src/rtl/port_counters.sv",
+    "build/carry_deep/src/rtl/status_crossing.sv",
+    "build/carry_deep/src/rtl/sync_bit.sv",
+    "build/carry_deep/src/rtl/update_broadcast.sv",
+    "build/carry_deep/src/rtl/update_engine.sv"
   ],
   "inc": [],
   "clocks": [
@@ -52,10 +52,10 @@
   "bench": {
     "top": "atu_top_tb",
     "files": [
-      "build/eco_deep/src/tb/atu_top_tb.sv"
+      "build/carry_deep/src/tb/atu_top_tb.sv"
     ],
     "inc": [
-      "build/eco_deep/src/tb"
+      "build/carry_deep/src/tb"
     ],
     "data": [],
     "seconds": 20,
@@ -65,6 +65,7 @@
       "+test=fault_log +seed=1",
       "+test=reset_core +seed=1",
       "+test=reset_apb +seed=1",
+      "+test=reset_apb_pop +seed=1",
       "+test=reset_both +seed=1 +verilator+rand+reset+2 +verilator+seed+7"
     ],
     "defines": {

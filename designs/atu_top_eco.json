@@ -1,34 +1,34 @@
 {
   "top": "atu_top",
   "files": [
-    "build/eco/src/rtl/lookup_pkg.sv",
-    "build/eco/src/rtl/atu_lookup.sv",
-    "build/eco/src/rtl/clock_gate.sv",
-    "build/eco/src/rtl/cla_add.sv",
-    "build/eco/src/rtl/cla_compare.sv",
-    "build/eco/src/rtl/lookup_access.sv",
-    "build/eco/src/rtl/lookup_events.sv",
-    "build/eco/src/rtl/lookup_flop_level.sv",
-    "build/eco/src/rtl/lookup_ingress.sv",
-    "build/eco/src/rtl/lookup_move_buffer.sv",
-    "build/eco/src/rtl/lookup_record_stage.sv",
-    "build/eco/src/rtl/lookup_sram_level.sv",
-    "build/eco/src/rtl/lookup_translate.sv",
-    "build/eco/src/rtl/sram_128x64.sv",
-    "build/eco/src/rtl/sram_256x128.sv",
-    "build/eco/src/rtl/sram_256x34.sv",
-    "build/eco/src/rtl/sram_32x46.sv",
-    "build/eco/src/rtl/sram_64x42.sv",
-    "build/eco/src/rtl/apb_regfile.sv",
-    "build/eco/src/rtl/atu_top.sv",
-    "build/eco/src/rtl/cmd_crossing.sv",
-    "build/eco/src/rtl/core_reset_seq.sv",
-    "build/eco/src/rtl/fault_log.sv",
-    "build/eco/src/rtl/port_counters.sv",
-    "build/eco/src/rtl/status_crossing.sv",
-    "build/eco/src/rtl/sync_bit.sv",
-    "build/eco/src/rtl/update_broadcast.sv",
-    "build/eco/src/rtl/update_engine.sv"
+    "build/carry/src/rtl/lookup_pkg.sv",
+    "build/carry/src/rtl/atu_lookup.sv",
+    "build/carry/src/rtl/clock_gate.sv",
+    "build/carry/src/rtl/cla_add.sv",
+    "build/carry/src/rtl/cla_compare.sv",
+    "build/carry/src/rtl/lookup_access.sv",
+    "build/carry/src/rtl/lookup_events.sv",
+    "build/carry/src/rtl/lookup_flop_level.sv",
+    "build/carry/src/rtl/lookup_ingress.sv",
+    "build/carry/src/rtl/lookup_move_buffer.sv",
+    "build/carry/src/rtl/lookup_record_stage.sv",
+    "build/carry/src/rtl/lookup_sram_level.sv",
+    "build/carry/src/rtl/lookup_translate.sv",
+    "build/carry/src/rtl/sram_128x64.sv",
+    "build/carry/src/rtl/sram_256x128.sv",
+    "build/carry/src/rtl/sram_256x34.sv",
+    "build/carry/src/rtl/sram_32x46.sv",
+    "build/carry/src/rtl/sram_64x42.sv",
+    "build/carry/src/rtl/apb_regfile.sv",
+    "build/carry/src/rtl/atu_top.sv",
+    "build/carry/src/rtl/cmd_crossing.sv",
+    "build/carry/src/rtl/core_reset_seq.sv",
+    "build/carry/src/rtl/fault_log.sv",
+    "build/carry/src/rtl/port_counters.sv",
+    "build/carry/src/rtl/status_crossing.sv",
+    "build/carry/src/rtl/sync_bit.sv",
+    "build/carry/src/rtl/update_broadcast.sv",
+    "build/carry/src/rtl/update_engine.sv"
   ],
   "inc": [],
   "clocks": [
@@ -51,10 +51,10 @@
   "bench": {
     "top": "atu_top_tb",
     "files": [
-      "build/eco/src/tb/atu_top_tb.sv"
+      "build/carry/src/tb/atu_top_tb.sv"
     ],
     "inc": [
-      "build/eco/src/tb"
+      "build/carry/src/tb"
     ],
     "data": [],
     "seconds": 20,
@@ -64,6 +64,7 @@
       "+test=fault_log +seed=1",
       "+test=reset_core +seed=1",
       "+test=reset_apb +seed=1",
+      "+test=reset_apb_pop +seed=1",
       "+test=reset_both +seed=1 +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },

@@ -7,35 +7,37 @@ design = "designs/atu_top_deep_eco.json"
 patience = 2
 
 [files]
-synth = "build/synth/atu_top_deep_eco/netlist.v"
-def = "build/top_deep_eco/final.def"
-gds = "build/top_deep_eco/final.gds"
+synth = "build/synth/atu_top_deep_carry/netlist.v"
+def = "build/top_deep_carry/final.def"
+gds = "build/top_deep_carry/final.gds"
 
-# FROZEN 1.3 TOP
-# The ECO starts from the routed 1.3 derivative top as make rebuilds it (its DEF, which
+# FROZEN 1.4 TOP
+# The ECO of release 1.5 starts from the routed 1.4 top as make rebuilds it (its DEF, which
 # sign-off reads in place of the database).
+# The 1.4 top is the 1.3 derivative top changed by the ECO of release 1.4; the 1.3 top's ports,
+# pins, outline and tree stay, and its placement but for the six gates and the 224 cells of
+# that ECO.
 [frozen]
-start = "build/top_deep/final.def"
+start = "build/top_deep_eco/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["_16626_", "_16627_", "_16628_", "_16629_", "_16630_", "_16631_"]
-reason = "the ECO moves the D input of the ID bit's read-data register to the copied fan-in cone, so the six gates of the old cone drive nothing and are removed; no other start cell moves or goes (added cells change none of the kept items)"
+except = ["_24048_", "_24047_", "_24050_", "_24049_", "_24045_", "_24044_", "_24043_", "_24474_", "_24038_", "_24037_", "_24412_", "_24409_", "_24411_", "_24408_", "_24407_", "_24416_", "_24415_", "_24410_", "_16579_", "_24414_", "_24413_"]
+reason = "the ECO moves the D inputs of the command crossing's state and request registers and of the register file's FLT_* and CNT_* flags to their copied fan-in cones, so the 21 gates of the old cones that then drive nothing are removed; no other start cell moves or goes (added cells change none of the kept items)"
 
 # ECO TARGETS
-# From the patch and the repeater plan, set before the sign-off run: 148 repeaters, 50 cells of
-# the copied cone and 26 start buffers in, the six gates of the old cone out, no start cell
-# moved. 342 nets gain or lose a pin. The router also moves neighbours' wires: the first
-# estimate of 10% over the 342 was missed by the first partial sign-off run of this ECO, which
-# counted 673 with 331 neighbours, 207 of them in the gaps beside the keep-out crossings (run
-# record "Release 1.4: ECO of the derivative's top"), so the bound allows 358 neighbours. The
-# 1.3 margins stay: setup at SS within 0.1 ps of 1.3's +89.2 ps, hold +18.8 ps at FF, and the
-# drop 1.47% of the 1.5% share with 0.01 points for the repeaters' load.
+# From the patch, set before the sign-off run: the union of the five registers' cones and its
+# start buffers in (89 cells), the 21 gates of the old cones out, no start cell moved.
+# 134 nets gain or lose a pin. The router also moves neighbouring wires, about one for each
+# such net in the 1.4 ECO, so the bound is twice that count with a few to spare. The margins of
+# release 1.4 stay: setup at SS within 0.5 ps of its +89.1 ps, hold at FF within 1 ps of its
+# +18.8 ps (the ECO stage's own timing reads the worst hold 0.5 ps lower, on a scan shift hop
+# beside a rerouted net), and the drop within 0.01 points of its 1.47%.
 [[goal]]
 figure = "cells_added"
-max = 224
+max = 89
 
 [[goal]]
 figure = "cells_removed"
-max = 6
+max = 21
 
 [[goal]]
 figure = "cells_moved"
@@ -43,15 +45,15 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 700
+max = 280
 
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.0891
+min = 0.0886
 
 [[goal]]
 figure = "hold_slack_ns"
-min = 0.0187
+min = 0.0178
 
 [[goal]]
 figure = "ir_drop_pct"

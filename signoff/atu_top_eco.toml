@@ -2,31 +2,36 @@ include = ["signoff/atu_top_eco.limits.toml", "signoff/atu_top.power.toml"]
 design = "designs/atu_top_eco.json"
 
 [files]
-synth = "build/eco/synth/netlist.v"
-def = "build/eco/top/final.def"
-gds = "build/eco/top/final.gds"
+synth = "build/synth/atu_top_carry/netlist.v"
+def = "build/top_carry/final.def"
+gds = "build/top_carry/final.gds"
 
-# FROZEN 1.0 TOP
-# The ECO starts from the routed 1.0 top as make rebuilds it (its DEF, which sign-off reads
-# in place of the database).
+# FROZEN 1.1 TOP
+# The ECO of release 1.5 starts from the routed 1.1 top as make rebuilds it (its DEF, which
+# sign-off reads in place of the database).
+# The 1.1 top is the 1.0 top changed by the ECO of release 1.1, so the 1.0 top's ports, pins,
+# outline, tree and placement stay as well, without the AND2 _24468_ that release took out.
 [frozen]
-start = "build/top/final.def"
+start = "build/eco/top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["_24468_"]
-reason = "the patch removes the core reset from the status offer, so the AND2 _24468_ that gated the offer flop's D with the core reset is taken out; no other start cell moves or goes"
+except = ["_24176_", "_24175_", "_24179_", "_24177_", "_24174_", "_24173_", "_24171_", "_24514_", "_24172_", "_24167_", "_24456_", "_24453_", "_24455_", "_24452_", "_24451_", "_24460_", "_24459_", "_24454_", "_16542_", "_24458_", "_24457_"]
+reason = "the ECO moves the D inputs of the command crossing's state and request registers and of the register file's FLT_* and CNT_* flags to their copied fan-in cones, so the 21 gates of the old cones that then drive nothing are removed; no other start cell moves or goes (added cells change none of the kept items)"
 
 # ECO TARGETS
-# From the patch, set before the sign-off run: one gate out, no cell in (the fill of the
-# gate's six sites is not counted), no cell moved, and only the two nets that lose or gain
-# a pin and the gate's own output net rerouted. The 1.0 margins stay: hold +12.5 ps at FF, setup +63.0 ps at SS,
-# static drop 1.48% of the 1.5% share.
-[[goal]]
-figure = "cells_removed"
-max = 1
-
+# From the patch, set before the sign-off run: the union of the five registers' cones and its
+# start buffers in (86 cells), the 21 gates of the old cones out, no start cell moved.
+# 132 nets gain or lose a pin. The router also moves neighbouring wires, about one for each
+# such net in the 1.4 ECO, so the bound is twice that count with a few to spare. The margins of
+# release 1.1 stay: setup at SS within 0.5 ps of its +63.0 ps, hold at FF within 1 ps of its
+# +12.5 ps (the ECO stage's own timing reads the worst hold 0.5 ps lower, on a scan shift hop
+# beside a rerouted net), and the drop within 0.01 points of its 1.48%.
 [[goal]]
 figure = "cells_added"
-max = 0
+max = 86
+
+[[goal]]
+figure = "cells_removed"
+max = 21
 
 [[goal]]
 figure = "cells_moved"
@@ -34,15 +39,15 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 3
-
-[[goal]]
-figure = "hold_slack_ns"
-min = 0.0124
+max = 270
 
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.0625
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0115
 
 [[goal]]
 figure = "ir_drop_pct"

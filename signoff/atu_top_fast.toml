@@ -2,17 +2,56 @@ include = ["signoff/atu_top_fast.limits.toml", "signoff/atu_top.power.toml"]
 design = "designs/atu_top_fast.json"
 
 [files]
-synth = "build/synth/atu_top_fast/netlist.v"
-def = "build/top_fast/final.def"
-gds = "build/top_fast/final.gds"
+synth = "build/synth/atu_top_fast_carry/netlist.v"
+def = "build/top_fast_carry/final.def"
+gds = "build/top_fast_carry/final.gds"
 
-# DROP-IN FOOTPRINT
-# The grade goes where the 1.0 top goes in the chiplet: the outline, ports, pins and pin order
-# stay as in the 1.0 top as make rebuilds it. Placement and the clock tree are new.
+# FROZEN 1.2 TOP
+# The ECO of release 1.5 starts from the routed 1.2 top as make rebuilds it (its DEF, which
+# sign-off reads in place of the database).
+# The grade's top of release 1.2 kept the 1.0 top's outline, ports, pins and pin order, so the
+# grade still drops into the chiplet floorplan and routing of the 1.0 top.
 [frozen]
-start = "build/top/final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the 1.2 GHz grade drops into the chiplet floorplan and routing of the 1.0 top"
+start = "build/top_fast/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["_23328_", "_23327_", "_23330_", "_23329_", "_23325_", "_23324_", "_23322_", "_23697_", "_23323_", "_23318_", "_23626_", "_23623_", "_23625_", "_23622_", "_23621_", "_23630_", "_23629_", "_23624_", "_16149_", "_23628_", "_23627_"]
+reason = "the ECO moves the D inputs of the command crossing's state and request registers and of the register file's FLT_* and CNT_* flags to their copied fan-in cones, so the 21 gates of the old cones that then drive nothing are removed; no other start cell moves or goes (added cells change none of the kept items)"
+
+# ECO TARGETS
+# From the patch, set before the sign-off run: the union of the five registers' cones and its
+# start buffers in (86 cells), the 21 gates of the old cones out, no start cell moved.
+# 131 nets gain or lose a pin. The router also moves neighbouring wires, about one for each
+# such net in the 1.4 ECO, so the bound is twice that count with a few to spare. The margins of
+# release 1.2 stay: setup at SS within 0.5 ps of its +97.6 ps, hold at FF within 1 ps of its
+# +12.5 ps (the ECO stage's own timing reads the worst hold 0.5 ps lower, on a scan shift hop
+# beside a rerouted net), and the drop within 0.01 points of its 1.41%.
+[[goal]]
+figure = "cells_added"
+max = 86
+
+[[goal]]
+figure = "cells_removed"
+max = 21
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 270
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0971
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0115
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.42
 
 # MODES
 [[mode]]
