@@ -21,7 +21,11 @@ clean-checkout run of release 1.3. E1 to E10 come from an independent reading
 of the plan of release 1.4 (plan, section Release 1.4) and the ``ID`` change
 of the Interface document against the requirements and the ECO top's limits,
 with the slews recomputed from the kit's tables, before the ECO script was
-written.
+written. F1 to F8 come from an independent reading of the APB reset change of
+release 1.5 (plan, section Command crossing, and the Interface document's reset
+rows and section Commands) against the requirements, with its cases worked
+edge by edge, after the first version of the RTL patch and before the bench
+test and the ECO stage were written.
 
 .. list-table::
    :header-rows: 1
@@ -594,3 +598,71 @@ written.
        edge drops ``apb_pready`` and the fourth resets the register file.
      - The top bench's APB reset run, which reads ``ID`` in the first access
        after ``presetn`` rises (``make deep-eco-id``).
+   * - F1
+     - A pop whose end reaches the register file one to three ``pclk`` edges
+       after ``presetn`` falls, before the register file's reset, loads
+       ``FLT_*``, and the reset then clears it. Software cannot have read the
+       record, since ``STATUS`` shows the end only with the next bundle, so
+       the record is lost as before.
+     - high
+     - The flags behind ``FLT_*`` and ``CNT_*`` take the core reset seen on
+       the APB side, not the APB reset. ``STATUS.seq`` tells software whether
+       the carried command ran.
+     - The top bench's ``reset_apb_pop`` run, which places the ``CMD`` write
+       at each edge of the status loop and ``presetn`` 1, 2 and 3 periods
+       after it (``make carry-bench``). It failed on the first version of
+       the patch at three of the six write phases.
+   * - F2
+     - A core reset during the APB reset ends the carried command with no
+       ``ABORTED``, since the APB reset clears that flag, so software polling
+       for the command's end waits for ever.
+     - medium
+     - The Interface document states the outcome: ``STATUS.cleared`` reads 1
+       and ``STATUS.seq`` keeps the bit of the command before. ``ABORTED``
+       stays in the register file's reset, as in every release.
+     - The top bench's ``reset_both`` run (both resets together, from a
+       random start). No run places the core reset inside the APB reset
+       while a command is carried.
+   * - F3
+     - ``presetn`` alone no longer brings the crossing to a known state from
+       an unknown start, so a random pending command could run.
+     - medium
+     - The Interface document requires both resets at power-up and says
+       that ``presetn`` alone does not set the crossing or ``FLT_*`` and
+       ``CNT_*``.
+     - The four-state reset simulations of the three 1.5 tops, which apply
+       both resets.
+   * - F4
+     - The new reset rule had no release, while the 1.1, 1.2 and 1.4 tops
+       still drop the command.
+     - medium
+     - The Interface document says that releases 1.0 to 1.4 drop it.
+     - None beyond the documents.
+   * - F5
+     - The crossing model and the bench still described the old handshake,
+       so F1 would not have been caught.
+     - medium
+     - The bench gains ``reset_apb_pop``, and the crossing model of the
+       patched copy models the carried command (eco/carry/).
+     - ``make carry-bench`` and ``make carry-model``.
+   * - F6
+     - ``STATUS.busy reads 1 until it has ended`` disagrees with the rule
+       that the fields describe the core only once ``ready`` is 1.
+     - low
+     - Software waits for ``STATUS.ready`` alone.
+     - None beyond the documents.
+   * - F7
+     - That a core reset clears the fault log and the counters was stated
+       only in a sentence about the APB reset.
+     - low
+     - The ``rst_n`` row states it.
+     - None beyond the documents.
+   * - F8
+     - "Written before the reset" and "the crossing's state" were not
+       defined.
+     - low
+     - The ``presetn`` row counts a write that ended before the register
+       file's reset, and the plan lists what the APB reset resets and
+       keeps.
+     - The top bench's ``reset_apb`` run, whose writes cut off by the reset
+       must not run.
