@@ -25,17 +25,19 @@ include tools/xcheck.mk
 all: lookup-final lookup-abstract top-final
 
 # SIGN-OFF
-# Every level from the committed files to GDS, the 1.1 top, the 1.2 GHz grade and the 1,023-segment
-# derivative included, the sign-off command on each level, then the project's own checks and the
-# hand-offs. The three builds run side by side, each one stage after another. Each level's run
+# The three delivered products of release 1.5 from the committed files to GDS: the 1.1 unit,
+# the 1.2 GHz grade and the 1,023-segment derivative, each top through the ECOs of its releases
+# (the 1.0 top through those of 1.1 and 1.5, the grade's through 1.5, the 1.3 top through 1.4
+# and 1.5). Then the sign-off command on each delivered level, the project's own checks and the
+# hand-offs. The three builds run side by side, each one stage after another. Each top's run
 # waits for its partition's, since the top's level check reads the partition's report. A top's
 # run takes up to 12 GB at its peak (15 GB with its timing sessions), and three side by side ran
-# out of memory on this 48 GB machine, so at most two tops run at once: the released tops take
-# turns, and the derivative's top waits for the grade's (SIGNOFF_TOPS_IN_TURN). The grade's top
-# copies its pins from the 1.0 top, so its build waits for the released one. Each run keeps its
-# own log, and make shows each run's output when it ends. The derivative's ECO top (release
-# 1.4) follows the derivative's top. The derivative's levels are judged with the release bars
-# (DEEP_SIGNOFF_FLAGS).
+# out of memory on this 48 GB machine, so at most two tops run at once: the derivative's top
+# waits for the grade's (SIGNOFF_TOPS_IN_TURN). The grade's top copies its pins from the 1.0 top,
+# so its build waits for the released one. Each run keeps its own log, and make shows each
+# run's output when it ends. The derivative's levels are judged with the release bars
+# (DEEP_SIGNOFF_FLAGS). The tops that earlier releases signed off and that 1.5 changes further
+# (1.0, 1.1's ECO top, 1.2, 1.3 and 1.4's ECO top) are start databases here and are not run.
 SIGNOFF_JOBS ?= 4
 DEEP_SIGNOFF_JOBS ?= 6
 DEEP_SIGNOFF_FLAGS ?= --release
@@ -43,12 +45,19 @@ SIGNOFF_LOGS := $(BUILD)/signoff_logs
 
 signoff: sram-power eco-src
 	@mkdir -p $(SIGNOFF_LOGS)
-	$(MAKE) -j 3 --output-sync=target SIGNOFF_TOPS_IN_TURN=1 signoff-run-atu_top_eco signoff-run-atu_top_deep_eco
-	$(MAKE) own-checks scan scan-final model-compare lookup-check lookup-rules lookup-rules-bad top-check top-rules top-rules-bad \
-		eco-checks eco-equiv eco-c6 eco-c6-bad eco-model-compare handoff \
-		fast-checks fast-equiv fast-handoff ir-share ir-share-bad \
-		deep-checks deep-checks-bad deep-ir-share deep-handoff \
-		deep-eco-checks deep-eco-equiv deep-eco-id deep-eco-id-bad deep-eco-ir-share deep-eco-handoff
+	$(MAKE) -j 3 --output-sync=target SIGNOFF_TOPS_IN_TURN=1 signoff-run-atu_top_eco signoff-run-atu_top_fast \
+		signoff-run-atu_top_deep_eco
+	$(MAKE) $(SIGNOFF_CHECKS)
+
+# The project's own checks, equivalence, bench cases and hand-offs of the three products, which
+# read the sign-off reports of the runs above.
+SIGNOFF_CHECKS := lookup-check lookup-rules lookup-rules-bad top-rules-bad scan-final \
+	xcheck-lookup-synth xcheck-lookup-layout \
+	carry-checks carry-model-compare carry-equiv carry-equiv-bad carry-bench carry-bench-bad eco-c6 eco-c6-bad \
+	fast-carry-checks fast-equiv fast-carry-equiv \
+	deep-checks-bad deep-carry-checks deep-carry-equiv deep-eco-id deep-eco-id-bad \
+	ir-share ir-share-bad deep-eco-ir-share \
+	carry-handoff fast-carry-handoff deep-carry-handoff
 
 # One level's sign-off run, with its verdict shown.
 define signoff_level
@@ -59,28 +68,27 @@ endef
 
 .PHONY: signoff-released signoff-fast signoff-deep
 .PHONY: signoff-released-build signoff-fast-build signoff-deep-build
-.PHONY: $(addprefix signoff-run-,atu_lookup atu_top atu_top_eco atu_lookup_fast atu_top_fast \
-	atu_lookup_deep atu_top_deep atu_top_deep_eco)
+.PHONY: $(addprefix signoff-run-,atu_lookup atu_top_eco atu_lookup_fast atu_top_fast atu_lookup_deep atu_top_deep_eco)
 # The top's placement stamp names the partition's view only once it exists when make starts,
 # so the partition's views are built by a make of their own ahead of the top.
 signoff-released-build:
 	$(MAKE) -j 1 lookup-final lookup-abstract
 	$(MAKE) -j 1 top-final eco-final eco-synth
+	$(MAKE) -j 1 carry-final carry-views
 
 signoff-fast-build: signoff-released-build
 	$(MAKE) -j 1 fast-all
+	$(MAKE) -j 1 fast-carry-final fast-carry-views
 
 signoff-deep-build:
 	$(MAKE) -j 1 deep-all
 	$(MAKE) -j 1 deep-eco-final
+	$(MAKE) -j 1 deep-carry-final deep-carry-views
 
 signoff-run-atu_lookup: signoff-released-build
 	$(call signoff_level,atu_lookup,$(SIGNOFF_JOBS))
 
-signoff-run-atu_top: signoff-run-atu_lookup
-	$(call signoff_level,atu_top,$(SIGNOFF_JOBS))
-
-signoff-run-atu_top_eco: signoff-run-atu_top
+signoff-run-atu_top_eco: signoff-run-atu_lookup
 	$(call signoff_level,atu_top_eco,$(SIGNOFF_JOBS))
 
 signoff-run-atu_lookup_fast: signoff-fast-build
@@ -92,10 +100,7 @@ signoff-run-atu_top_fast: signoff-run-atu_lookup_fast
 signoff-run-atu_lookup_deep: signoff-deep-build
 	$(call signoff_level,atu_lookup_deep,$(DEEP_SIGNOFF_JOBS),$(DEEP_SIGNOFF_FLAGS))
 
-signoff-run-atu_top_deep: signoff-run-atu_lookup_deep $(if $(SIGNOFF_TOPS_IN_TURN),signoff-run-atu_top_fast)
-	$(call signoff_level,atu_top_deep,$(DEEP_SIGNOFF_JOBS),$(DEEP_SIGNOFF_FLAGS))
-
-signoff-run-atu_top_deep_eco: signoff-run-atu_top_deep
+signoff-run-atu_top_deep_eco: signoff-run-atu_lookup_deep $(if $(SIGNOFF_TOPS_IN_TURN),signoff-run-atu_top_fast)
 	$(call signoff_level,atu_top_deep_eco,$(DEEP_SIGNOFF_JOBS),$(DEEP_SIGNOFF_FLAGS))
 
 # Each build with its own sign-off runs.
@@ -193,9 +198,17 @@ CI_OUT := $(BUILD)/ci
 CI_JOBS ?= 2
 
 .PHONY: ci ci-model ci-function ci-flow ci-early lookup-placed-check
-ci: sram-power ci-model eco-src
+ci: sram-power eco-src
 	$(MAKE) deep-eco-src
-	$(MAKE) -j 6 --output-sync=target ci-function ci-layout
+	$(MAKE) carry-src deep-carry-src
+	$(MAKE) -j 6 --output-sync=target ci-model ci-function ci-layout
+
+# The reference model's tests, at both depths, and those of the derivative's patched copy, which
+# read the project's test cases beside the copy.
+ci-model:
+	python3 -m unittest model/test_atu_model.py
+	ln -sfn $(abspath tests) $(DEEP_CARRY_SRC)/tests
+	python3 -m unittest $(DEEP_CARRY_SRC)/model/test_atu_model.py
 
 # The function runs read only the sources, so they run side by side, beside the layout checks,
 # whose builds run one after another. The tops' mutants take longest, so they get more cores.
@@ -218,26 +231,26 @@ ci-layout:
 	$(MAKE) -j 8 --output-sync=target ci-early
 
 ci-flow: lookup-place lookup-check lookup-placed-check lookup-supply-vias-bad scan-lookup lookup-equiv top-equiv eco-c6-bad \
-	fast-lookup-check vt-share-bad ir-share-bad deep-ci-flow deep-eco-id-bad
+	fast-lookup-check vt-share-bad ir-share-bad deep-ci-flow deep-eco-id-bad carry-bench-bad
 
 lookup-placed-check: $(BUILD)/lookup/placed.odb
 	CHECK_DATABASE=$< CHECK_SDC=constraints/atu_lookup_func.sdc $(PNR) flow/check_placed.tcl \
 		> $(BUILD)/lookup/check_placed.log 2>&1; status=$$?; \
 		grep -E '^(PASS|FAIL|check_placed)' $(BUILD)/lookup/check_placed.log; exit $$status
 
-ci-early-builds: lookup-place top-synth eco-synth fast-lookup-place fast-top-synth deep-lookup-place deep-top-synth \
-	deep-eco-synth
+ci-early-builds: lookup-place top-synth carry-synth fast-lookup-place fast-carry-synth deep-lookup-place deep-top-synth \
+	deep-carry-synth
 
 # Each early run reads a database or netlist that ci-early-builds left, and builds nothing.
 CI_EARLY := lookup top top_eco lookup_fast top_fast lookup_deep top_deep top_deep_eco
 CI_EARLY_INPUT_lookup := $(BUILD)/lookup/placed.def
 CI_EARLY_INPUT_top := $(BUILD)/synth/atu_top/netlist.v
-CI_EARLY_INPUT_top_eco := $(BUILD)/eco/synth/netlist.v
+CI_EARLY_INPUT_top_eco := $(BUILD)/synth/atu_top_carry/netlist.v
 CI_EARLY_INPUT_lookup_fast := $(FAST_LOOKUP_BUILD)/placed.def
-CI_EARLY_INPUT_top_fast := $(BUILD)/synth/atu_top_fast/netlist.v
+CI_EARLY_INPUT_top_fast := $(BUILD)/synth/atu_top_fast_carry/netlist.v
 CI_EARLY_INPUT_lookup_deep := $(DEEP_LOOKUP_BUILD)/placed.def
 CI_EARLY_INPUT_top_deep := $(BUILD)/synth/atu_top_deep/netlist.v
-CI_EARLY_INPUT_top_deep_eco := $(BUILD)/synth/atu_top_deep_eco/netlist.v
+CI_EARLY_INPUT_top_deep_eco := $(BUILD)/synth/atu_top_deep_carry/netlist.v
 
 .PHONY: ci-early-builds $(addprefix ci-early-,$(CI_EARLY))
 ci-early: $(addprefix ci-early-,$(CI_EARLY))

@@ -1574,6 +1574,87 @@ scan shift through every chain of the routed netlist, the three rules, the
 SLVT share and the IR shares. The DRC deck runs on its default draw and on
 seeds 2, 3 and 4.
 
+Release 1.5: commands carried through an APB reset
+--------------------------------------------------
+
+Up to release 1.4 an APB reset returned the command crossing to idle and
+dropped its request, although the core might already have taken it. A pop
+that the core ran then lost its record, since the register file also cleared
+the flag that shows ``FLT_*``. Release 1.5 keeps a pending command through the
+APB reset and keeps ``FLT_*`` and ``CNT_*`` until a core reset (section Command
+crossing, and the Interface document). The change reaches all three products,
+since they share the top's RTL, so each top takes it by an ECO stage on its
+routed database as make rebuilds it. The partitions are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Product
+     - Start database
+     - ECO top and level
+   * - 511 segments, 1.0 GHz
+     - the 1.1 top (``build/eco/top``)
+     - ``build/top_carry``, ``atu_top_eco``
+   * - 1.2 GHz grade
+     - the grade's top (``build/top_fast``)
+     - ``build/top_fast_carry``, ``atu_top_fast``
+   * - 1,023 segments
+     - the 1.4 top (``build/top_deep_eco``)
+     - ``build/top_deep_carry``, ``atu_top_deep_eco``
+
+The RTL change is ``eco/carry/carry_rtl.patch``, applied to the 1.1 copy and to
+the 1.4 copy. In the netlist it changes the next state of five registers: the
+crossing's APB-side ``state`` (two bits) and ``request``, and the register
+file's ``flt_loaded`` and ``cnt_loaded``. ``cmd_finished`` and ``cmd_aborted``
+keep their functions, because their end is already held while the register
+file is in reset. Each product's copy is synthesized with that product's
+settings, and ``flow/top/eco_carry.tcl`` copies the fan-in cones of the five
+registers from it into the routed top, as one union so that the logic and the
+start points that the cones share are made once. Each start point feeds the
+copy through a buffer of its own, as in release 1.4. The old cones' gates that
+drive nothing are removed, the new cells are legalized with every other cell
+locked, and only the nets that gain or lose a pin are routed anew. The
+equivalence check proves each ECO top equal to its patched copy, and proves
+the 1.1 top of release 1.1 different from it.
+
+The ECO stage gave these counts, from which the sign-off targets are set:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - Cells added
+     - Gates removed
+     - Nets with a changed pin
+   * - 511 segments
+     - 86
+     - 21
+     - 132
+   * - 1.2 GHz grade
+     - 86
+     - 21
+     - 131
+   * - 1,023 segments
+     - 89
+     - 21
+     - 134
+
+Each configuration's ``[frozen]`` table starts from the start database's DEF
+and keeps ports, pins, pin order, outline, clock tree and placement, with the
+21 removed gates under ``except``. No start cell moves. The bound on rerouted
+nets is twice the nets with a changed pin and a few more, because the router
+moved about one neighbour for each touched net in release 1.4. Setup at SS
+stays within 0.5 ps and hold at FF within 1 ps of the release before, since
+the ECO stage's own timing reads the worst hold 0.5 ps lower on a scan shift
+hop beside a rerouted net, and the drop within 0.01 points.
+
+The bench of each patched copy gains ``reset_apb_pop`` (``eco/carry/
+carry_tb.patch``), which logs six faults, pops, and drops ``presetn`` one to
+three ``pclk`` periods after the write ends, with the write placed at each
+edge of the status loop. All six records must reach software in order. It
+fails on the 1.1 and 1.4 RTL. The crossing model of the patched copy models
+the carried command (``eco/carry/carry_model.patch``).
+
 Verification
 ------------
 

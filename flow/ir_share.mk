@@ -5,7 +5,6 @@ IR_SHARE_REPORTS ?= $(BUILD)/signoff
 
 .PHONY: ir-share ir-share-bad
 ir-share:
-	python3 flow/ir_share.py $(IR_SHARE_REPORTS)/atu_top/report.json $(IR_SHARE_REPORTS)/atu_lookup/report.json
 	python3 flow/ir_share.py $(IR_SHARE_REPORTS)/atu_top_eco/report.json $(IR_SHARE_REPORTS)/atu_lookup/report.json
 	python3 flow/ir_share.py $(IR_SHARE_REPORTS)/atu_top_fast/report.json $(IR_SHARE_REPORTS)/atu_lookup_fast/report.json
 

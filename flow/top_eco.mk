@@ -14,6 +14,8 @@ ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_PACKAGES) $(filter-out $(RTL_P
 # PATCHED COPY
 eco-src: $(ECO_SRC)/applied
 
+# Makes that carry a build's settings reach this stamp too, and must not change it.
+$(ECO_SRC)/inputs.sum: private override STAGE_NOTE =
 $(ECO_SRC)/inputs.sum: $(shell find rtl tb model -type f | sort) $(ECO_PATCHES) FORCE
 	$(call update_sum,)
 

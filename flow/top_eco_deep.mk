@@ -16,6 +16,8 @@ DEEP_ECO_SDC := constraints/atu_top_deep_eco.sdc
 # PATCHED COPY
 deep-eco-src: $(DEEP_ECO_SRC)/applied
 
+# Makes that carry a build's settings reach this stamp too, and must not change it.
+$(DEEP_ECO_SRC)/inputs.sum: private override STAGE_NOTE =
 $(DEEP_ECO_SRC)/inputs.sum: $(ECO_SRC)/applied $(DEEP_ECO_PATCHES) FORCE
 	$(call update_sum,)
 

@@ -15,6 +15,8 @@ DEEP_CARRY_RTL = $(patsubst $(ECO_SRC)/%,$(DEEP_CARRY_SRC)/%,$(ECO_RTL))
 # PATCHED COPIES
 carry-src: $(CARRY_SRC)/applied
 
+# Makes that carry a build's settings reach this stamp too, and must not change it.
+$(CARRY_SRC)/inputs.sum: private override STAGE_NOTE =
 $(CARRY_SRC)/inputs.sum: $(ECO_SRC)/applied $(CARRY_PATCHES) FORCE
 	$(call update_sum,)
 
@@ -26,6 +28,8 @@ $(CARRY_RTL): $(CARRY_SRC)/applied ;
 deep-carry-src: deep-eco-src-all
 	$(MAKE) $(DEEP_CARRY_SRC)/applied
 
+# Makes that carry a build's settings reach this stamp too, and must not change it.
+$(DEEP_CARRY_SRC)/inputs.sum: private override STAGE_NOTE =
 $(DEEP_CARRY_SRC)/inputs.sum: $(DEEP_ECO_SRC)/applied $(CARRY_PATCHES) FORCE
 	$(call update_sum,)
 
