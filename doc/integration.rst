@@ -27,6 +27,19 @@ twice the depth. ``make deep-eco-handoff`` writes its views into
 derivative gives what differs. It has an outline, pins and bumps of its own,
 so it does not go where the 1.0 top goes.
 
+Release 1.5 changes the top of all three by one more ECO on its routed
+database: a command pending at an APB reset is carried through it, and
+``FLT_*`` and ``CNT_*`` keep their values until a core reset. Ports, pins,
+outline, clock tree and placement are those of the release before, and the
+partitions are unchanged, so each product goes where it went. ``make
+carry-handoff``, ``make fast-carry-handoff`` and ``make deep-carry-handoff``
+write the views of the 511-segment unit, the grade and the derivative into
+``build/handoff_carry/``, ``build/handoff_fast_carry/`` and
+``build/handoff_deep_carry/``. Driver software that resets the APB side alone
+must follow the Interface document, section Commands: after the reset it
+waits for ``STATUS.ready`` and compares ``STATUS.seq`` with the last command
+it saw end.
+
 Views
 -----
 
@@ -124,7 +137,8 @@ asserted alone, in any order or together. ``rst_n`` must stay low for at least
 periods, and both clocks must run while a reset is low. At power-up both are
 held low together. After ``rst_n`` rises the core clears its table and the
 ports open within 600 ``clk`` cycles. After either reset APB commands are
-refused until fresh core status has crossed. After power-up ``STATUS`` is
+refused until fresh core status has crossed. From release 1.5 a command
+written before an APB reset still runs and ends after it. After power-up ``STATUS`` is
 undefined until the second status bundle after the APB reset has crossed,
 while ``STATUS.ready`` reads 0. The interface specification (sections Clocks
 and resets, and Commands) gives the effects in full.

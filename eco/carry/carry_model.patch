@@ -101,6 +101,27 @@
  
  Running
  -------
+@@ -212,7 +285,7 @@
+ ``build/model/``. Each model is then rebuilt with one design rule turned off,
+ and the script fails unless that variant reports the expected error. It fails
+ on any other outcome, including a missing tool or a time-out. The pipeline
+-runs take about 5 minutes with 2 threads. The crossing runs take about 6
++runs take about 5 minutes with 2 threads. The crossing runs take about 9
+ minutes with 4 threads, most of it in the liveness passes.
+ 
+ The pipeline figures below are from ``MODEL_THREADS=2 make model``. A run that
+@@ -462,8 +535,9 @@
+ - The crossing assumes at least one ``clk`` edge between two ``pclk`` edges.
+ - The table clear must outlast the core reset flag's crossing and one ``pclk``
+   edge of the APB side reacting to it.
+-- A command pending when ``presetn`` falls is dropped by the APB side. The core
+-  may or may not run it, and software reads ``STATUS.count`` to tell.
++- A command pending when ``presetn`` falls is carried through the APB reset and
++  ends after it, and the flags behind ``FLT_*`` and ``CNT_*`` take only the core
++  reset, so a pop that the core ran always shows its record.
+ 
+ Tests from the counterexamples
+ ------------------------------
 --- a/model/cmd_crossing.m
 +++ b/model/cmd_crossing.m
 @@ -19,17 +19,25 @@
