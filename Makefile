@@ -125,13 +125,13 @@ scan-final: lookup-final top-final
 		SCAN_TOP_DB=$(BUILD)/top/final.odb
 
 # PICTURES
-# The small layout pictures of the README, made from each level's final picture.
-pictures: lookup-final top-final fast-all deep-all
+# The small layout pictures of the README, made from each delivered level's final picture.
+pictures: carry-final fast-carry-final deep-carry-final
 	convert $(BUILD)/lookup/final.png -resize 640x doc/images/atu_lookup.png
-	convert $(BUILD)/top/final.png -resize 900x doc/images/atu_top.png
-	convert $(FAST_TOP_BUILD)/final.png -resize 900x doc/images/atu_top_fast.png
+	convert $(CARRY_TOP)/final.png -resize 900x doc/images/atu_top.png
+	convert $(FAST_CARRY_TOP)/final.png -resize 900x doc/images/atu_top_fast.png
 	convert $(DEEP_LOOKUP_BUILD)/final.png -resize 640x doc/images/atu_lookup_deep.png
-	convert $(DEEP_TOP_BUILD)/final.png -resize 900x doc/images/atu_top_deep.png
+	convert $(DEEP_CARRY_TOP)/final.png -resize 900x doc/images/atu_top_deep.png
 
 # SRAM POWER VIEWS
 # Run-time copies of the kit's SRAM Liberty that carry the plan's SRAM power, for the sign-off
