@@ -5,8 +5,15 @@ Every release is built from the same checkout. ``make`` rebuilds the 1.0
 databases from the committed RTL and scripts, the 1.1 top from them and
 ``eco/``, the grade from the 1.1 sources with the settings in
 ``flow/fast.mk``, and the derivative from the same RTL with the settings in
-``flow/deep.mk``. The commits that identify the releases are listed in the
-README.
+``flow/deep.mk``, its 1.4 top from ``eco/deep/``, and the three 1.5 tops from
+those tops and ``eco/carry/``. The commits that identify the releases are
+listed in the README. ``make signoff`` signs off the levels of release 1.5.
+The tops that 1.5 changes further are built as its start databases, and their
+own sign-off runs and hand-offs (``signoff-run`` of ``atu_top`` and
+``atu_top_deep``, ``make handoff``, ``fast-handoff``, ``deep-handoff`` and
+``deep-eco-handoff``) stand as they ran at commit 3eb6338, since the
+configurations of ``atu_top_eco``, ``atu_top_fast`` and ``atu_top_deep_eco``
+now judge the 1.5 tops.
 
 Slack is at SS with 5% derates and 30 ps setup uncertainty, and hold uses
 10 ps, worst over SS, TT and FF. The SRAM timing and power come from the
@@ -536,3 +543,111 @@ The release builds with ``make deep-eco-final`` (the ECO top to GDS from the
 before and after of the buffered outputs), ``make deep-eco-equiv``, ``make
 deep-eco-id`` and ``make deep-eco-handoff`` (views in
 ``build/handoff_deep_eco/``).
+
+Release 1.5, commands carried through an APB reset
+--------------------------------------------------
+
+Release 1.5 changes the top of each product by one more ECO stage
+(``flow/top/eco_carry.tcl``; plan, section Release 1.5) on its routed
+database as make rebuilds it: the 1.1 top, the grade's top and the 1.4 top. A
+command pending at an APB reset is carried through it, and ``FLT_*`` and
+``CNT_*`` keep their values until a core reset, so a pop that the core has
+run always shows its record (Interface document, sections Clocks and resets
+and Commands). The partitions are unchanged. The tops are signed off as the
+levels ``atu_top_eco``, ``atu_top_fast`` and ``atu_top_deep_eco``, each with a
+``[frozen]`` table against its start database. The figures come from the
+clean-checkout ``make signoff`` of commit 8d71260 (run record "Release
+1.5: commands carried through an APB reset").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit or plan
+     - 511 segments
+     - 1.2 GHz grade
+     - 1,023 segments
+   * - Sign-off of partition and top
+     - SIGNOFF PASS
+     - PASS, PASS (32 checks)
+     - PASS, PASS (32 checks)
+     - PASS, PASS (32 checks), both with ``--release``
+   * - ``reset_apb_pop``: six records after a pop carried through the reset
+     - all six, in order, once each
+     - passes, and fails on the 1.1 RTL
+     - passes at 0.833 ns in sign-off's bench
+     - passes, and fails on the 1.4 RTL
+   * - Equivalence to the patched copy
+     - proved
+     - proved, and the 1.1 top differs
+     - proved
+     - proved
+   * - Cells added, removed, moved
+     - the ECO stage's counts, 0 moved
+     - 86, 21, 0
+     - 86, 21, 0
+     - 89, 21, 0
+   * - Nets routed anew
+     - 270, 270, 280 at most
+     - 155
+     - 154
+     - 161
+   * - Setup slack at SS, top
+     - within 0.5 ps of the release before
+     - +63.1 ps (1.1: +63.0)
+     - +97.5 ps (1.2: +97.6)
+     - +89.1 ps (1.4: +89.1)
+   * - Hold slack at FF, top
+     - within 1 ps of the release before
+     - +12.5 ps (1.1: +12.5)
+     - +12.6 ps (1.2: +12.5)
+     - +18.9 ps (1.4: +18.8)
+   * - Static IR drop of the top, VDD and VSS
+     - 0.01 points over the release before
+     - 1.48%, 1.45%
+     - 1.41%, 1.36%
+     - 1.47%, 1.45%
+   * - Power at full rate, TT, unit
+     -
+     - 161.8 mW
+     - 191.5 mW
+     - 242.2 mW
+   * - Manufacturability rules, widened to the partition clock nets and
+       every flop
+     - 0
+     - 0, partition 0
+     - 0, partition 0
+     - 0, partition 0
+   * - DRC, default draw
+     - no deck violation
+     - none; its windows hold all 86 added cells and part of each of the 134
+       nets routed anew
+     - none; the same, 86 cells and 134 nets
+     - none; its windows hold all 89 added cells and part of each of the 140 nets routed anew
+
+Closed for release 1.5:
+
+- The RTL change and its bench test, crossing model and Interface text
+  (``eco/carry/``), reviewed with rows F1 to F8.
+- The ECO stage on the three routed tops, their sign-off with the frozen
+  tables and targets, equivalence, own checks and hand-offs.
+- The rule check judges the nets into the partition clock pins as trunk nets
+  and pads every flop; all routed levels pass.
+
+Open for release 1.5:
+
+- No run places a core reset inside an APB reset while a command is carried
+  (review row F2); the Interface document states the outcome.
+- The clock gates of the partitions are not padded: the check reads the
+  requirement's "flops included" as flip-flops, and a clock gate has four
+  signal pins.
+- The released 511-segment tops still hold no slew limit at their outputs
+  (674 to 688 ps); release 1.5 keeps their SDC.
+
+The release builds with ``make carry-final``, ``fast-carry-final`` and
+``deep-carry-final`` (the ECO tops to GDS), ``make carry-checks``,
+``fast-carry-checks`` and ``deep-carry-checks``, ``make carry-equiv``,
+``fast-carry-equiv`` and ``deep-carry-equiv``, ``make carry-bench`` and
+``make carry-handoff``, ``fast-carry-handoff`` and ``deep-carry-handoff`` (views
+in ``build/handoff_carry/``, ``build/handoff_fast_carry/`` and
+``build/handoff_deep_carry/``).
