@@ -352,10 +352,12 @@ added cell and part of every net routed anew (``flow/drc_eco_windows.py``):
      - 30
      - 89 of 89 cells, 140 of 140 nets
 
-A second draw of the 511-segment top (``--seed 2``, 314 windows) ran in the
-working build beside the clean run. A draw of the grade's top with ``--seed
-2`` was started beside it and stopped by hand to give the clean run's
-derivative top the cores; no other draw ran.
+A second draw of the 511-segment top (``--seed 2``, 314 windows, 5,006 s)
+ran in the working build, whose DEFs equal the clean build's, beside the
+clean run. It passed, with 7 windows over added cells and 22 over rerouted
+wires. A draw of the grade's top with ``--seed 2`` was started beside it and
+stopped by hand to give the clean run's derivative top the cores; no other
+draw ran.
 
 Not run
 -------
