@@ -1,10 +1,12 @@
 # BENCH RUNS OF RELEASE 1.5
-# The patched bench on both carried-command copies: the pop carried through an APB reset under
-# two seeds, and the reset and fault log runs that the change touches. The bad case runs the new
-# test on the 1.1 and 1.4 RTL, where it must fail on its own checks alone, and is kept short for CI.
+# The patched bench on both carried-command copies: the pop carried through an APB reset and the
+# core reset inside an APB reset while an insert or a pop is carried, each under two seeds, and the
+# reset and fault log runs that the change touches. The bad case runs the carried pop on the 1.1
+# and 1.4 RTL, where it must fail on its own checks alone, and is kept short for CI.
 CARRY_BENCH := $(CARRY_BUILD)/bench
 DEEP_CARRY_BENCH := $(DEEP_CARRY_BUILD)/bench
-CARRY_BENCH_RUNS := reset_apb_pop:1 reset_apb_pop:2 reset_apb:1 reset_core:1 reset_both:1 fault_log:1
+CARRY_BENCH_RUNS := reset_apb_pop:1 reset_apb_pop:2 reset_apb_core:1 reset_apb_core:2 reset_apb:1 reset_core:1 \
+	reset_both:1 fault_log:1
 
 # Each run passes on a zero exit and a last line of BENCH PASS. Every run goes ahead whatever the
 # runs before it gave, and its verdict is kept in the folder's summary.

@@ -249,7 +249,7 @@
      wait_command_port(status);
      if (status.count != table_count[table_now])
        fail($sformatf("count %0d after APB reset, table holds %0d", status.count, table_count[table_now]));
-@@ -2416,6 +2490,132 @@
+@@ -2416,6 +2490,388 @@
      drain_ports();
    endtask
  
@@ -379,10 +379,266 @@
 +    end
 +  endtask
 +
++  // CORE RESET INSIDE AN APB RESET WHILE A COMMAND IS CARRIED
++  // The insert goes to position 1 of a table long enough that the core is
++  // still moving entries when rst_n falls, which the bench checks against an
++  // insert timed without resets. The pop has already run in the core by then,
++  // so its STATUS.seq is printed and not judged.
++  localparam int CARRIED_SEGMENTS = 64;
++  localparam int PLACE_START      = 0;   // rst_n falls before the register file's reset edge
++  localparam int PLACE_MIDDLE     = 1;
++  localparam int PLACE_END        = 2;   // rst_n rises just before presetn
++  localparam int PLACE_AFTER      = 3;   // rst_n alone, falling just after presetn rises
++
++  real carried_insert_ns;
++
++  function automatic string place_text(int place);
++    case (place)
++      PLACE_START:  return "at the start of";
++      PLACE_MIDDLE: return "in the middle of";
++      PLACE_END:    return "at the end of";
++      default:      return "just after";
++    endcase
++  endfunction
++
++  // The fill of the bench stops at the first failed check, and this one goes on
++  task automatic carried_fill(int count);
++    logic [63:0] state;
++    segment_t    segment;
++    segment_t    next;
++    int          result;
++    state = seed_state(seed, 11);
++    next = '{bound: '0, length: field_shadow_length(), target: field_shadow_target(),
++             read: field_shadow[6][0], write: field_shadow[6][1]};
++    next = fill_entry(state, table_count[table_now], count, next);
++    for (int i = table_count[table_now]; i < count; i++) begin
++      segment = next;
++      if (i + 1 < count) begin
++        next = fill_entry(state, i + 1, count, segment);
++        prefetch_segment = next;
++        prefetch_valid = 1'b1;
++      end
++      run_update(OP_INSERT, segment, 1'b0, result);
++    end
++    prefetch_valid = 1'b0;
++    if (table_count[table_now] != count)
++      fail($sformatf("bench error: fill ended with %0d segments, expected %0d", table_count[table_now], count));
++  endtask
++
++  task automatic carried_across_both(int op, int periods, int place, real offset, real fraction, bit seq_wanted);
++    segment_t    segment;
++    record_t     record;
++    record_t     records [$];
++    status_t     status;
++    logic [31:0] data;
++    longint      counters [4];
++    bit          slverr;
++    bit          ended;
++    bit          accepted;
++    bit          seq_before;
++    bit          seq;
++    bit          aborted_seen;
++    int          result_ready;
++    int          reads;
++    real         apb_length;
++    real         core_delay;
++    real         saved_length;
++    string       name;
++
++    name = $sformatf("carried %0s, presetn %0d pclk + %0.3f ns after the CMD, rst_n %0s it", op == OP_POP ? "pop" : "insert",
++                     periods, offset, place_text(place));
++
++    // table, log and windows: FLT_* and CNT_* hold values, and records stay in the log
++    set_traffic(MODE_IDLE);
++    drain_ports();
++    carried_fill(op == OP_POP ? 6 : CARRIED_SEGMENTS);
++    drain_log(records);
++    fault_events = {};
++    for (int i = 0; i < 3; i++) begin
++      port_shots[0]++;
++      wait_clk(2);
++    end
++    wait_clk(LATENCY + 6);
++    if (fault_events.size() != 3) begin
++      fail($sformatf("%s: %0d faults recorded, expected 3", name, fault_events.size()));
++      return;
++    end
++    pop_record(record);
++    if (!record_is(record, fault_events, 0))
++      fail($sformatf("%s: first pop shows %s", name, record_text(record)));
++    snapshot(0, counters);
++    if (counters[0] == 0 || counters[1] == 0)
++      fail($sformatf("%s: snapshot before the command shows %0d lookups %0d faults", name, counters[0], counters[1]));
++
++    // A second snapshot gives the command before the bit that the case asks for
++    wait_command_port(status);
++    if (status.seq != seq_wanted)
++      snapshot(0, counters);
++
++    // command, then presetn after the delay with rst_n placed against it
++    if (op == OP_INSERT) begin
++      segment = make_segment(34'h40, 35'h8, 36'h99, 1'b1, 1'b1);
++      write_segment(segment);
++    end
++    wait_command_port(status);
++    seq_before = status.seq;
++    apb_access(1'b1, REG_CMD, 32'(op), 1'b0, data, slverr, ended);
++    accepted = ended && !slverr;
++    command_time = apb_end_time;
++    if (!accepted) begin
++      fail($sformatf("%s: command refused", name));
++      return;
++    end
++
++    if (place == PLACE_AFTER)
++      apb_length = apb_reset_ns;
++    else
++      apb_length = real'(int'($ceil((core_reset_ns + 6.0 * pclk_period) / pclk_period))) * pclk_period;
++    case (place)
++      PLACE_START:  core_delay = (0.3 + 0.5 * fraction) * pclk_period;
++      PLACE_MIDDLE: core_delay = (apb_length - core_reset_ns) / 2.0 + fraction * clk_period;
++      PLACE_END:    core_delay = apb_length - core_reset_ns - (0.3 + 0.4 * fraction) * pclk_period;
++      default:      core_delay = apb_length + (0.1 + 0.8 * fraction) * pclk_period;
++    endcase
++
++    // The reference insert's time counts to the STATUS read that showed its end,
++    // up to two status loops after the end itself.
++    if (op == OP_INSERT
++        && carried_insert_ns - 12.0 * pclk_period < real'(periods) * pclk_period + offset + core_delay + 20.0 * clk_period)
++      fail($sformatf("bench error: %s: an insert into %0d takes %0.1f ns, too short for rst_n %0.1f ns after its CMD",
++                     name, CARRIED_SEGMENTS, carried_insert_ns, real'(periods) * pclk_period + offset + core_delay));
++
++    wait_after_command(real'(periods) * pclk_period + offset);
++    $display("RESET presetn %0.3f ns, %0d pclk + %0.3f ns after the %0s, rst_n %0.3f ns after presetn fell", apb_length,
++             periods, offset, op == OP_POP ? "pop" : "insert", core_delay);
++    core_pulse_done = 1'b0;
++    fork
++      begin
++        #(core_delay);
++        core_reset_pulse();
++        core_pulse_done = 1'b1;
++      end
++    join_none
++    saved_length = apb_reset_ns;
++    apb_reset_ns = apb_length;
++    apb_reset_pulse();
++    apb_reset_ns = saved_length;
++    wait (core_pulse_done);
++
++    // STATUS once ready: the cleared table, and no ABORTED inside the APB reset
++    wait_ports_open();
++    aborted_seen = 1'b0;
++    reads = 0;
++    forever begin
++      read_status(status);
++      if (status.valid && status.ready && status.result == RESULT_ABORTED)
++        aborted_seen = 1'b1;
++      if (status.valid && status.ready && !status.core_reset)
++        break;
++      reads++;
++      if (reads > 200) begin
++        fail($sformatf("%s: STATUS.ready never rose: busy %0d core_reset %0d seq %0d result %0d", name, status.busy,
++                       status.core_reset, status.seq, status.result));
++        return;
++      end
++    end
++    result_ready = status.result;
++    $display("CARRIED %0s: STATUS ready with seq %0d (before the command %0d) result %0d cleared %0d count %0d", name,
++             status.seq, seq_before, status.result, status.cleared, status.count);
++    if (status.count != 0 || !status.cleared || status.busy)
++      fail($sformatf("%s: STATUS shows count %0d cleared %0d busy %0d, expected 0, 1 and 0", name, status.count,
++                     status.cleared, status.busy));
++    if (op == OP_INSERT && status.seq != seq_before)
++      fail($sformatf("%s: STATUS.seq %0d, expected %0d, the bit of the command before", name, status.seq, seq_before));
++    // A core reset that falls just after presetn rises may still meet the register
++    // file in reset, so ABORTED is left open there.
++    if (place != PLACE_AFTER && aborted_seen)
++      fail($sformatf("%s: STATUS.result reads ABORTED", name));
++
++    // FLT_* and CNT_* read 0
++    reg_read(REG_FLT_ADDR_LO, data);
++    if (data != 0)
++      fail($sformatf("%s: FLT_ADDR_LO reads %h after the core reset", name, data));
++    reg_read(REG_FLT_ADDR_HI, data);
++    if (data != 0)
++      fail($sformatf("%s: FLT_ADDR_HI reads %h after the core reset", name, data));
++    reg_read(REG_FLT_INFO, data);
++    if (data != 0)
++      fail($sformatf("%s: FLT_INFO reads %h after the core reset", name, data));
++    for (int i = 0; i < 4; i++) begin
++      reg_read(REG_CNT_LOOKUPS + 8'(4 * i), data);
++      if (data != 0)
++        fail($sformatf("%s: counter %0d reads %0d after the core reset", name, i, data));
++    end
++
++    // the next pop ends with its own sequence bit and finds the log empty
++    issue_command(32'(OP_POP), accepted, seq);
++    if (!accepted) begin
++      fail($sformatf("%s: the pop after the resets was refused", name));
++      return;
++    end
++    wait_command_end(seq, status);
++    read_record(record);
++    if (status.seq != seq || !status.cleared || record.valid || record.level != 0
++        || (result_ready == RESULT_ABORTED ? status.result == RESULT_ABORTED : status.result != result_ready))
++      fail($sformatf("%s: the pop after the resets ended with seq %0d result %0d cleared %0d and %s, expected %0d, %0s, 1 and valid 0",
++                     name, status.seq, status.result, status.cleared, record_text(record), seq,
++                     result_ready == RESULT_ABORTED ? "not ABORTED" : $sformatf("%0d", result_ready)));
++
++    // an insert and a delete run as usual, with the segment looked up between them
++    segment = make_segment(34'h2_0000_0000, 35'h100, 36'h1234, 1'b1, 1'b1);
++    insert(segment, RESULT_OK);
++    port_mode[1] = MODE_RANDOM;
++    probe(segment.bound + 34'h5, 12'h21, 1'b0);
++    probe(segment.bound + 34'hFF, 12'h22, 1'b1);
++    while (probe_addr.size() > 0)
++      @(negedge clk);
++    set_traffic(MODE_IDLE);
++    drain_ports();
++    delete(segment.bound, RESULT_OK);
++  endtask
++
++  task automatic test_reset_apb_core();
++    logic [63:0] state;
++    segment_t    first;
++    int          op;
++    int          result;
++    real         offset;
++    real         fraction;
++
++    start_run();
++    record_faults = 1'b1;
++
++    // an insert at 1 into the table of the insert cases, timed without resets
++    carried_fill(CARRIED_SEGMENTS);
++    first = make_segment(34'h40, 35'h8, 36'h99, 1'b1, 1'b1);
++    run_update(OP_INSERT, first, 1'b0, result);
++    carried_insert_ns = real'(last_command_cycles) * clk_period;
++    $display("UPDATE insert at 1 into %0d: %0d clk cycles", CARRIED_SEGMENTS, last_command_cycles);
++    delete(first.bound, RESULT_OK);
++
++    // each placement after each delay, for an insert and for a pop
++    state = seed_state(seed, 31);
++    for (int k = 0; k < 2; k++) begin
++      op = k == 0 ? OP_INSERT : OP_POP;
++      for (int periods = 1; periods <= 3; periods++) begin
++        for (int place = PLACE_START; place <= PLACE_AFTER; place++) begin
++          offset = clk_period * real'(next_random(state) % 64'd1000) / 1000.0;
++          fraction = real'(next_random(state) % 64'd1000) / 1000.0;
++          carried_across_both(op, periods, place, offset, fraction, 1'((periods + place) % 2));
++        end
++      end
++    end
++
++    set_traffic(MODE_IDLE);
++    drain_ports();
++    check_counters(1'b0);
++  endtask
++
    // Each test runs in a process of its own, which keeps the simulator's code per process small
    int test_id = 0;
    bit test_done = 1'b0;
-@@ -2456,6 +2656,12 @@
+@@ -2456,6 +2912,18 @@
      test_done = 1'b1;
    end
  
@@ -392,14 +648,21 @@
 +    test_done = 1'b1;
 +  end
 +
++  initial begin
++    wait (test_id == 8);
++    test_reset_apb_core();
++    test_done = 1'b1;
++  end
++
    // MAIN
    initial begin
      rst_n = 1'b1;
-@@ -2553,6 +2759,7 @@
+@@ -2553,6 +3021,8 @@
        "reset_core": test_id = 4;
        "reset_apb":  test_id = 5;
        "reset_both": test_id = 6;
 +      "reset_apb_pop": test_id = 7;
++      "reset_apb_core": test_id = 8;
        default: begin
          fail($sformatf("unknown test %s", test_name));
          test_done = 1'b1;
