@@ -425,14 +425,21 @@ An APB reset does not end a pending command. The command is carried through
 the reset and ends as usual once the reset is over: the core runs it, and a
 pop or snapshot loads ``FLT_*`` or ``CNT_*``. ``STATUS.ready`` reads 0 until
 it has ended. After an APB reset, software waits for ``STATUS.ready`` at 1.
-If ``STATUS.seq`` then differs from the sequence bit of the last command that
-software saw end, the command written before the reset has run, and ``STATUS``
-or ``FLT_*`` and ``CNT_*`` show its outcome. Otherwise ``FLT_*`` and ``CNT_*``
-still show the outcome that software has already read. A core reset during
-the APB reset ends the carried command without a result: ``STATUS.cleared``
-reads 1 and ``STATUS.seq`` keeps the bit of the command before, while
+Unless a core reset has come meanwhile, a ``STATUS.seq`` that differs from
+the sequence bit of the last command that software saw end shows that the
+command written before the reset has run, and ``STATUS`` or ``FLT_*`` and
+``CNT_*`` show its outcome. Otherwise ``FLT_*`` and ``CNT_*`` still show the
+outcome that software has already read.
+
+A core reset seen on the APB side while the register file is in reset ends
+the carried command without a result. It clears the table, the log and the
+counters as always, ``STATUS.seq`` reads 0 as after every core reset, and
 ``STATUS.result`` does not read ``ABORTED``, since the APB reset clears it.
-Releases 1.0 to 1.4 drop a pending command at an APB reset instead.
+``STATUS.cleared`` then reads 1, which shows the core reset where the last
+insert or delete that software saw end had left it at 0. A core reset seen
+after the register file has left reset ends the command as ``ABORTED``, as
+for any pending command. Releases 1.0 to 1.4 drop a pending command at an APB
+reset instead.
 
 ``STATUS.result`` of the last command:
 
