@@ -249,7 +249,7 @@
      wait_command_port(status);
      if (status.count != table_count[table_now])
        fail($sformatf("count %0d after APB reset, table holds %0d", status.count, table_count[table_now]));
-@@ -2416,6 +2490,388 @@
+@@ -2416,6 +2490,393 @@
      drain_ports();
    endtask
  
@@ -382,8 +382,9 @@
 +  // CORE RESET INSIDE AN APB RESET WHILE A COMMAND IS CARRIED
 +  // The insert goes to position 1 of a table long enough that the core is
 +  // still moving entries when rst_n falls, which the bench checks against an
-+  // insert timed without resets. The pop has already run in the core by then,
-+  // so its STATUS.seq is printed and not judged.
++  // insert timed without resets. The pop has already run in the core by then.
++  // Either way the core reset leaves STATUS.seq at 0, and the command before
++  // carries each bit in turn so that a kept bit would show.
 +  localparam int CARRIED_SEGMENTS = 64;
 +  localparam int PLACE_START      = 0;   // rst_n falls before the register file's reset edge
 +  localparam int PLACE_MIDDLE     = 1;
@@ -548,12 +549,16 @@
 +    if (status.count != 0 || !status.cleared || status.busy)
 +      fail($sformatf("%s: STATUS shows count %0d cleared %0d busy %0d, expected 0, 1 and 0", name, status.count,
 +                     status.cleared, status.busy));
-+    if (op == OP_INSERT && status.seq != seq_before)
-+      fail($sformatf("%s: STATUS.seq %0d, expected %0d, the bit of the command before", name, status.seq, seq_before));
-+    // A core reset that falls just after presetn rises may still meet the register
-+    // file in reset, so ABORTED is left open there.
++    if (status.seq != 1'b0)
++      fail($sformatf("%s: STATUS.seq %0d, expected 0 after the core reset", name, status.seq));
++
++    // A core reset just after presetn rises can reach the register file on either
++    // side of the end of its reset through the synchronizers, so the carried
++    // command may end without a result or as ABORTED, and both are taken.
 +    if (place != PLACE_AFTER && aborted_seen)
 +      fail($sformatf("%s: STATUS.result reads ABORTED", name));
++    if (place == PLACE_AFTER && result_ready != RESULT_OK && result_ready != RESULT_ABORTED)
++      fail($sformatf("%s: STATUS.result %0d, expected OK or ABORTED", name, result_ready));
 +
 +    // FLT_* and CNT_* read 0
 +    reg_read(REG_FLT_ADDR_LO, data);
@@ -638,7 +643,7 @@
    // Each test runs in a process of its own, which keeps the simulator's code per process small
    int test_id = 0;
    bit test_done = 1'b0;
-@@ -2456,6 +2912,18 @@
+@@ -2456,6 +2917,18 @@
      test_done = 1'b1;
    end
  
@@ -657,7 +662,7 @@
    // MAIN
    initial begin
      rst_n = 1'b1;
-@@ -2553,6 +3021,8 @@
+@@ -2553,6 +3026,8 @@
        "reset_core": test_id = 4;
        "reset_apb":  test_id = 5;
        "reset_both": test_id = 6;
