@@ -617,12 +617,14 @@ test and the ECO stage were written.
        ``ABORTED``, since the APB reset clears that flag, so software polling
        for the command's end waits for ever.
      - medium
-     - The Interface document states the outcome: ``STATUS.cleared`` reads 1
-       and ``STATUS.seq`` keeps the bit of the command before. ``ABORTED``
-       stays in the register file's reset, as in every release.
-     - The top bench's ``reset_both`` run (both resets together, from a
-       random start). No run places the core reset inside the APB reset
-       while a command is carried.
+     - The Interface document states the outcome: the table, log and
+       counters are cleared, ``STATUS.seq`` reads 0 and ``STATUS.cleared``
+       1, and ``ABORTED`` stays in the register file's reset, as in every
+       release.
+     - The top bench's ``reset_apb_core`` run (``make carry-bench``), with
+       the core reset at four places against the APB reset. Its first
+       version found that the document's first text for ``STATUS.seq`` ("the
+       bit of the command before") was wrong.
    * - F3
      - ``presetn`` alone no longer brings the crossing to a known state from
        an unknown start, so a random pending command could run.

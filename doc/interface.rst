@@ -418,7 +418,7 @@ reported it, so a stale result can never match a new command.
 
 A core reset ends a pending command as ``ABORTED``. ``STATUS.result`` then
 reads ``ABORTED`` until the next command is accepted, while ``STATUS.seq``
-keeps the bit that the core last reported. With no command pending, a core
+reads 0, since the core resets its sequence bit. With no command pending, a core
 reset sets ``STATUS.result`` to ``OK``, unless it still reads ``ABORTED``.
 
 An APB reset does not end a pending command. The command is carried through

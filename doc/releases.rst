@@ -636,8 +636,11 @@ Closed for release 1.5:
 
 Open for release 1.5:
 
-- No run places a core reset inside an APB reset while a command is carried
-  (review row F2); the Interface document states the outcome.
+- A core reset inside an APB reset is told from ``STATUS.cleared`` only when
+  an insert or delete has ended since the core reset before. The bench run
+  ``reset_apb_core`` (review row F2) was added after the clean run of commit
+  8d71260; ``make carry-bench`` passes it on the working build, and the
+  clean run did not run it.
 - The clock gates of the partitions are not padded: the check reads the
   requirement's "flops included" as flip-flops, and a clock gate has four
   signal pins.

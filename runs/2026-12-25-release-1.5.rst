@@ -51,8 +51,32 @@ the 1.5 bench. ``make carry-bench`` passes all twelve runs (``reset_apb_pop``
 with seeds 1 and 2, ``reset_apb``, ``reset_core``, ``reset_both`` and
 ``fault_log``, at 511 and 1,023 segments), and ``make carry-bench-bad``
 (in CI) passes only when the released RTL fails on the new test's own checks.
-No run places a core reset inside an APB reset while a command is carried
-(review row F2).
+Core reset inside an APB reset
+------------------------------
+
+After the clean run, ``reset_apb_core`` was added to the patched bench for
+review row F2: an insert or a pop is carried through ``presetn`` while
+``rst_n``, at its minimum, falls before the register file's reset edge, lies
+inside a 13-period ``presetn``, ends just before ``presetn`` rises, or falls
+alone just after it rises (24 cases a run). Its first version failed 6 checks
+in each of its four runs (both depths, two seeds), all on one statement of the
+Interface document:
+
+.. code-block:: text
+
+   BENCH FAIL carried insert, presetn 1 pclk + 0.135 ns after the CMD, rst_n at
+   the start of it: STATUS.seq 0, expected 1, the bit of the command before
+
+The core resets its sequence bit, so ``STATUS.seq`` reads 0 after every core
+reset, on the 1.1 RTL as on 1.5. The document was wrong, not the RTL, and now
+says so (commit 6bfb22f). The rule that a changed ``STATUS.seq`` shows a
+carried command ran holds only when no core reset came, which
+``STATUS.cleared`` shows when an insert or delete has ended since the core
+reset before. With the check following the corrected text, ``make
+carry-bench`` passes 16 of 16 runs. Where ``rst_n`` falls just after
+``presetn`` rises, 10 of 24 cases ended ``ABORTED`` and 14 ``OK``, since the
+synchronizers put the core reset on either side of the register file's
+reset; the test accepts both there. The released RTL passes the test too.
 
 Crossing model
 --------------
@@ -362,8 +386,8 @@ draw ran.
 Not run
 -------
 
-- No run places a core reset inside an APB reset while a command is carried
-  (review row F2).
+- ``reset_apb_core`` ran in ``make carry-bench`` on the working build, not in
+  the clean run, which came before it.
 - The ECO stage's counts were taken from the working build's ECO stage, not
   predicted, before the targets were set; the bound on rerouted nets is an
   estimate from release 1.4.
