@@ -618,7 +618,7 @@ clean-checkout ``make signoff`` of commit 8d71260 (run record "Release
      - 0, partition 0
      - 0, partition 0
      - 0, partition 0
-   * - DRC, default draw (511 segments also ``--seed 2``)
+   * - DRC, default draw (511 segments and grade also ``--seed 2``)
      - no deck violation
      - none; its windows hold all 86 added cells and part of each of the 134
        nets routed anew

@@ -379,8 +379,12 @@ added cell and part of every net routed anew (``flow/drc_eco_windows.py``):
 A second draw of the 511-segment top (``--seed 2``, 314 windows, 5,006 s)
 ran in the working build, whose DEFs equal the clean build's, beside the
 clean run. It passed, with 7 windows over added cells and 22 over rerouted
-wires. A draw of the grade's top with ``--seed 2`` was started beside it and
-stopped by hand to give the clean run's derivative top the cores; no other
+wires. A first draw of the grade's top with ``--seed 2`` was started beside
+it and stopped by hand to give the clean run's derivative top the cores. After
+the clean run the grade's top took ``--seed 2`` again (314 windows, 2,876 s)
+and passed, with 9 windows over added cells and 27 over rerouted wires. A
+draw of the derivative's top with ``--seed 2`` (463 windows) was started
+beside it and stopped, since it would have run for about four hours; no other
 draw ran.
 
 Not run
